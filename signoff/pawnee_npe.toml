@@ -1,5 +1,7 @@
 include = "signoff/pawnee_npe.limits.toml"
 design = "design.json"
+# The top holds eight partitions of about 26,000 cells each, read flat.
+patience = 4
 
 [files]
 synth = "build/pawnee_npe/1_synth.v"
@@ -31,203 +33,203 @@ model = ["tb/models/fakeram7_256x32.v"]
 # the 16 um under the pad.
 [power]
 sources.VDD = [
-  ["M9", 10.940, 6.5], ["M9", 10.940, 9.5], ["M9", 10.940, 12.5], ["M9", 10.940, 15.5], ["M9", 10.940, 18.5],
-  ["M9", 10.940, 56.5], ["M9", 10.940, 59.5], ["M9", 10.940, 62.5], ["M9", 10.940, 65.5], ["M9", 10.940, 68.5],
-  ["M9", 10.940, 106.5], ["M9", 10.940, 109.5], ["M9", 10.940, 112.5], ["M9", 10.940, 115.5], ["M9", 10.940, 118.5],
-  ["M9", 10.940, 156.5], ["M9", 10.940, 159.5], ["M9", 10.940, 162.5], ["M9", 10.940, 165.5], ["M9", 10.940, 168.5],
-  ["M9", 10.940, 206.5], ["M9", 10.940, 209.5], ["M9", 10.940, 212.5], ["M9", 10.940, 215.5], ["M9", 10.940, 218.5],
-  ["M9", 10.940, 256.5], ["M9", 10.940, 259.5], ["M9", 10.940, 262.5], ["M9", 10.940, 265.5], ["M9", 10.940, 268.5],
-  ["M9", 10.940, 306.5], ["M9", 10.940, 309.5], ["M9", 10.940, 312.5], ["M9", 10.940, 315.5], ["M9", 10.940, 318.5],
-  ["M9", 54.140, 31.5], ["M9", 54.140, 34.5], ["M9", 54.140, 37.5], ["M9", 54.140, 40.5], ["M9", 54.140, 43.5],
-  ["M9", 54.140, 81.5], ["M9", 54.140, 84.5], ["M9", 54.140, 87.5], ["M9", 54.140, 90.5], ["M9", 54.140, 93.5],
-  ["M9", 54.140, 131.5], ["M9", 54.140, 134.5], ["M9", 54.140, 137.5], ["M9", 54.140, 140.5], ["M9", 54.140, 143.5],
-  ["M9", 54.140, 181.5], ["M9", 54.140, 184.5], ["M9", 54.140, 187.5], ["M9", 54.140, 190.5], ["M9", 54.140, 193.5],
-  ["M9", 54.140, 231.5], ["M9", 54.140, 234.5], ["M9", 54.140, 237.5], ["M9", 54.140, 240.5], ["M9", 54.140, 243.5],
-  ["M9", 54.140, 281.5], ["M9", 54.140, 284.5], ["M9", 54.140, 287.5], ["M9", 54.140, 290.5], ["M9", 54.140, 293.5],
-  ["M9", 97.340, 6.5], ["M9", 97.340, 9.5], ["M9", 97.340, 12.5], ["M9", 97.340, 15.5], ["M9", 97.340, 18.5],
-  ["M9", 97.340, 56.5], ["M9", 97.340, 59.5], ["M9", 97.340, 62.5], ["M9", 97.340, 65.5], ["M9", 97.340, 68.5],
-  ["M9", 97.340, 106.5], ["M9", 97.340, 109.5], ["M9", 97.340, 112.5], ["M9", 97.340, 115.5], ["M9", 97.340, 118.5],
-  ["M9", 97.340, 156.5], ["M9", 97.340, 159.5], ["M9", 97.340, 162.5], ["M9", 97.340, 165.5], ["M9", 97.340, 168.5],
-  ["M9", 97.340, 206.5], ["M9", 97.340, 209.5], ["M9", 97.340, 212.5], ["M9", 97.340, 215.5], ["M9", 97.340, 218.5],
-  ["M9", 97.340, 256.5], ["M9", 97.340, 259.5], ["M9", 97.340, 262.5], ["M9", 97.340, 265.5], ["M9", 97.340, 268.5],
-  ["M9", 97.340, 306.5], ["M9", 97.340, 309.5], ["M9", 97.340, 312.5], ["M9", 97.340, 315.5], ["M9", 97.340, 318.5],
-  ["M9", 140.540, 31.5], ["M9", 140.540, 34.5], ["M9", 140.540, 37.5], ["M9", 140.540, 40.5], ["M9", 140.540, 43.5],
-  ["M9", 140.540, 81.5], ["M9", 140.540, 84.5], ["M9", 140.540, 87.5], ["M9", 140.540, 90.5], ["M9", 140.540, 93.5],
-  ["M9", 140.540, 131.5], ["M9", 140.540, 134.5], ["M9", 140.540, 137.5], ["M9", 140.540, 140.5], ["M9", 140.540, 143.5],
-  ["M9", 140.540, 181.5], ["M9", 140.540, 184.5], ["M9", 140.540, 187.5], ["M9", 140.540, 190.5], ["M9", 140.540, 193.5],
-  ["M9", 140.540, 231.5], ["M9", 140.540, 234.5], ["M9", 140.540, 237.5], ["M9", 140.540, 240.5], ["M9", 140.540, 243.5],
-  ["M9", 140.540, 281.5], ["M9", 140.540, 284.5], ["M9", 140.540, 287.5], ["M9", 140.540, 290.5], ["M9", 140.540, 293.5],
-  ["M9", 183.740, 6.5], ["M9", 183.740, 9.5], ["M9", 183.740, 12.5], ["M9", 183.740, 15.5], ["M9", 183.740, 18.5],
-  ["M9", 183.740, 56.5], ["M9", 183.740, 59.5], ["M9", 183.740, 62.5], ["M9", 183.740, 65.5], ["M9", 183.740, 68.5],
-  ["M9", 183.740, 106.5], ["M9", 183.740, 109.5], ["M9", 183.740, 112.5], ["M9", 183.740, 115.5], ["M9", 183.740, 118.5],
-  ["M9", 183.740, 156.5], ["M9", 183.740, 159.5], ["M9", 183.740, 162.5], ["M9", 183.740, 165.5], ["M9", 183.740, 168.5],
-  ["M9", 183.740, 206.5], ["M9", 183.740, 209.5], ["M9", 183.740, 212.5], ["M9", 183.740, 215.5], ["M9", 183.740, 218.5],
-  ["M9", 183.740, 256.5], ["M9", 183.740, 259.5], ["M9", 183.740, 262.5], ["M9", 183.740, 265.5], ["M9", 183.740, 268.5],
-  ["M9", 183.740, 306.5], ["M9", 183.740, 309.5], ["M9", 183.740, 312.5], ["M9", 183.740, 315.5], ["M9", 183.740, 318.5],
-  ["M9", 226.940, 31.5], ["M9", 226.940, 34.5], ["M9", 226.940, 37.5], ["M9", 226.940, 40.5], ["M9", 226.940, 43.5],
-  ["M9", 226.940, 81.5], ["M9", 226.940, 84.5], ["M9", 226.940, 87.5], ["M9", 226.940, 90.5], ["M9", 226.940, 93.5],
-  ["M9", 226.940, 131.5], ["M9", 226.940, 134.5], ["M9", 226.940, 137.5], ["M9", 226.940, 140.5], ["M9", 226.940, 143.5],
-  ["M9", 226.940, 181.5], ["M9", 226.940, 184.5], ["M9", 226.940, 187.5], ["M9", 226.940, 190.5], ["M9", 226.940, 193.5],
-  ["M9", 226.940, 231.5], ["M9", 226.940, 234.5], ["M9", 226.940, 237.5], ["M9", 226.940, 240.5], ["M9", 226.940, 243.5],
-  ["M9", 226.940, 281.5], ["M9", 226.940, 284.5], ["M9", 226.940, 287.5], ["M9", 226.940, 290.5], ["M9", 226.940, 293.5],
-  ["M9", 270.140, 6.5], ["M9", 270.140, 9.5], ["M9", 270.140, 12.5], ["M9", 270.140, 15.5], ["M9", 270.140, 18.5],
-  ["M9", 270.140, 56.5], ["M9", 270.140, 59.5], ["M9", 270.140, 62.5], ["M9", 270.140, 65.5], ["M9", 270.140, 68.5],
-  ["M9", 270.140, 106.5], ["M9", 270.140, 109.5], ["M9", 270.140, 112.5], ["M9", 270.140, 115.5], ["M9", 270.140, 118.5],
-  ["M9", 270.140, 156.5], ["M9", 270.140, 159.5], ["M9", 270.140, 162.5], ["M9", 270.140, 165.5], ["M9", 270.140, 168.5],
-  ["M9", 270.140, 206.5], ["M9", 270.140, 209.5], ["M9", 270.140, 212.5], ["M9", 270.140, 215.5], ["M9", 270.140, 218.5],
-  ["M9", 270.140, 256.5], ["M9", 270.140, 259.5], ["M9", 270.140, 262.5], ["M9", 270.140, 265.5], ["M9", 270.140, 268.5],
-  ["M9", 270.140, 306.5], ["M9", 270.140, 309.5], ["M9", 270.140, 312.5], ["M9", 270.140, 315.5], ["M9", 270.140, 318.5],
-  ["M9", 313.340, 31.5], ["M9", 313.340, 34.5], ["M9", 313.340, 37.5], ["M9", 313.340, 40.5], ["M9", 313.340, 43.5],
-  ["M9", 313.340, 81.5], ["M9", 313.340, 84.5], ["M9", 313.340, 87.5], ["M9", 313.340, 90.5], ["M9", 313.340, 93.5],
-  ["M9", 313.340, 131.5], ["M9", 313.340, 134.5], ["M9", 313.340, 137.5], ["M9", 313.340, 140.5], ["M9", 313.340, 143.5],
-  ["M9", 313.340, 181.5], ["M9", 313.340, 184.5], ["M9", 313.340, 187.5], ["M9", 313.340, 190.5], ["M9", 313.340, 193.5],
-  ["M9", 313.340, 231.5], ["M9", 313.340, 234.5], ["M9", 313.340, 237.5], ["M9", 313.340, 240.5], ["M9", 313.340, 243.5],
-  ["M9", 313.340, 281.5], ["M9", 313.340, 284.5], ["M9", 313.340, 287.5], ["M9", 313.340, 290.5], ["M9", 313.340, 293.5],
-  ["M9", 356.540, 6.5], ["M9", 356.540, 9.5], ["M9", 356.540, 12.5], ["M9", 356.540, 15.5], ["M9", 356.540, 18.5],
-  ["M9", 356.540, 56.5], ["M9", 356.540, 59.5], ["M9", 356.540, 62.5], ["M9", 356.540, 65.5], ["M9", 356.540, 68.5],
-  ["M9", 356.540, 106.5], ["M9", 356.540, 109.5], ["M9", 356.540, 112.5], ["M9", 356.540, 115.5], ["M9", 356.540, 118.5],
-  ["M9", 356.540, 156.5], ["M9", 356.540, 159.5], ["M9", 356.540, 162.5], ["M9", 356.540, 165.5], ["M9", 356.540, 168.5],
-  ["M9", 356.540, 206.5], ["M9", 356.540, 209.5], ["M9", 356.540, 212.5], ["M9", 356.540, 215.5], ["M9", 356.540, 218.5],
-  ["M9", 356.540, 256.5], ["M9", 356.540, 259.5], ["M9", 356.540, 262.5], ["M9", 356.540, 265.5], ["M9", 356.540, 268.5],
-  ["M9", 356.540, 306.5], ["M9", 356.540, 309.5], ["M9", 356.540, 312.5], ["M9", 356.540, 315.5], ["M9", 356.540, 318.5],
-  ["M9", 399.740, 31.5], ["M9", 399.740, 34.5], ["M9", 399.740, 37.5], ["M9", 399.740, 40.5], ["M9", 399.740, 43.5],
-  ["M9", 399.740, 81.5], ["M9", 399.740, 84.5], ["M9", 399.740, 87.5], ["M9", 399.740, 90.5], ["M9", 399.740, 93.5],
-  ["M9", 399.740, 131.5], ["M9", 399.740, 134.5], ["M9", 399.740, 137.5], ["M9", 399.740, 140.5], ["M9", 399.740, 143.5],
-  ["M9", 399.740, 181.5], ["M9", 399.740, 184.5], ["M9", 399.740, 187.5], ["M9", 399.740, 190.5], ["M9", 399.740, 193.5],
-  ["M9", 399.740, 231.5], ["M9", 399.740, 234.5], ["M9", 399.740, 237.5], ["M9", 399.740, 240.5], ["M9", 399.740, 243.5],
-  ["M9", 399.740, 281.5], ["M9", 399.740, 284.5], ["M9", 399.740, 287.5], ["M9", 399.740, 290.5], ["M9", 399.740, 293.5],
-  ["M9", 442.940, 6.5], ["M9", 442.940, 9.5], ["M9", 442.940, 12.5], ["M9", 442.940, 15.5], ["M9", 442.940, 18.5],
-  ["M9", 442.940, 56.5], ["M9", 442.940, 59.5], ["M9", 442.940, 62.5], ["M9", 442.940, 65.5], ["M9", 442.940, 68.5],
-  ["M9", 442.940, 106.5], ["M9", 442.940, 109.5], ["M9", 442.940, 112.5], ["M9", 442.940, 115.5], ["M9", 442.940, 118.5],
-  ["M9", 442.940, 156.5], ["M9", 442.940, 159.5], ["M9", 442.940, 162.5], ["M9", 442.940, 165.5], ["M9", 442.940, 168.5],
-  ["M9", 442.940, 206.5], ["M9", 442.940, 209.5], ["M9", 442.940, 212.5], ["M9", 442.940, 215.5], ["M9", 442.940, 218.5],
-  ["M9", 442.940, 256.5], ["M9", 442.940, 259.5], ["M9", 442.940, 262.5], ["M9", 442.940, 265.5], ["M9", 442.940, 268.5],
-  ["M9", 442.940, 306.5], ["M9", 442.940, 309.5], ["M9", 442.940, 312.5], ["M9", 442.940, 315.5], ["M9", 442.940, 318.5],
-  ["M9", 486.140, 31.5], ["M9", 486.140, 34.5], ["M9", 486.140, 37.5], ["M9", 486.140, 40.5], ["M9", 486.140, 43.5],
-  ["M9", 486.140, 81.5], ["M9", 486.140, 84.5], ["M9", 486.140, 87.5], ["M9", 486.140, 90.5], ["M9", 486.140, 93.5],
-  ["M9", 486.140, 131.5], ["M9", 486.140, 134.5], ["M9", 486.140, 137.5], ["M9", 486.140, 140.5], ["M9", 486.140, 143.5],
-  ["M9", 486.140, 181.5], ["M9", 486.140, 184.5], ["M9", 486.140, 187.5], ["M9", 486.140, 190.5], ["M9", 486.140, 193.5],
-  ["M9", 486.140, 231.5], ["M9", 486.140, 234.5], ["M9", 486.140, 237.5], ["M9", 486.140, 240.5], ["M9", 486.140, 243.5],
-  ["M9", 486.140, 281.5], ["M9", 486.140, 284.5], ["M9", 486.140, 287.5], ["M9", 486.140, 290.5], ["M9", 486.140, 293.5],
-  ["M9", 529.340, 6.5], ["M9", 529.340, 9.5], ["M9", 529.340, 12.5], ["M9", 529.340, 15.5], ["M9", 529.340, 18.5],
-  ["M9", 529.340, 56.5], ["M9", 529.340, 59.5], ["M9", 529.340, 62.5], ["M9", 529.340, 65.5], ["M9", 529.340, 68.5],
-  ["M9", 529.340, 106.5], ["M9", 529.340, 109.5], ["M9", 529.340, 112.5], ["M9", 529.340, 115.5], ["M9", 529.340, 118.5],
-  ["M9", 529.340, 156.5], ["M9", 529.340, 159.5], ["M9", 529.340, 162.5], ["M9", 529.340, 165.5], ["M9", 529.340, 168.5],
-  ["M9", 529.340, 206.5], ["M9", 529.340, 209.5], ["M9", 529.340, 212.5], ["M9", 529.340, 215.5], ["M9", 529.340, 218.5],
-  ["M9", 529.340, 256.5], ["M9", 529.340, 259.5], ["M9", 529.340, 262.5], ["M9", 529.340, 265.5], ["M9", 529.340, 268.5],
-  ["M9", 529.340, 306.5], ["M9", 529.340, 309.5], ["M9", 529.340, 312.5], ["M9", 529.340, 315.5], ["M9", 529.340, 318.5],
-  ["M9", 572.540, 31.5], ["M9", 572.540, 34.5], ["M9", 572.540, 37.5], ["M9", 572.540, 40.5], ["M9", 572.540, 43.5],
-  ["M9", 572.540, 81.5], ["M9", 572.540, 84.5], ["M9", 572.540, 87.5], ["M9", 572.540, 90.5], ["M9", 572.540, 93.5],
-  ["M9", 572.540, 131.5], ["M9", 572.540, 134.5], ["M9", 572.540, 137.5], ["M9", 572.540, 140.5], ["M9", 572.540, 143.5],
-  ["M9", 572.540, 181.5], ["M9", 572.540, 184.5], ["M9", 572.540, 187.5], ["M9", 572.540, 190.5], ["M9", 572.540, 193.5],
-  ["M9", 572.540, 231.5], ["M9", 572.540, 234.5], ["M9", 572.540, 237.5], ["M9", 572.540, 240.5], ["M9", 572.540, 243.5],
-  ["M9", 572.540, 281.5], ["M9", 572.540, 284.5], ["M9", 572.540, 287.5], ["M9", 572.540, 290.5], ["M9", 572.540, 293.5],
-  ["M9", 615.740, 6.5], ["M9", 615.740, 9.5], ["M9", 615.740, 12.5], ["M9", 615.740, 15.5], ["M9", 615.740, 18.5],
-  ["M9", 615.740, 56.5], ["M9", 615.740, 59.5], ["M9", 615.740, 62.5], ["M9", 615.740, 65.5], ["M9", 615.740, 68.5],
-  ["M9", 615.740, 106.5], ["M9", 615.740, 109.5], ["M9", 615.740, 112.5], ["M9", 615.740, 115.5], ["M9", 615.740, 118.5],
-  ["M9", 615.740, 156.5], ["M9", 615.740, 159.5], ["M9", 615.740, 162.5], ["M9", 615.740, 165.5], ["M9", 615.740, 168.5],
-  ["M9", 615.740, 206.5], ["M9", 615.740, 209.5], ["M9", 615.740, 212.5], ["M9", 615.740, 215.5], ["M9", 615.740, 218.5],
-  ["M9", 615.740, 256.5], ["M9", 615.740, 259.5], ["M9", 615.740, 262.5], ["M9", 615.740, 265.5], ["M9", 615.740, 268.5],
-  ["M9", 615.740, 306.5], ["M9", 615.740, 309.5], ["M9", 615.740, 312.5], ["M9", 615.740, 315.5], ["M9", 615.740, 318.5],
+  ["M9", 32.540, 6.5], ["M9", 32.540, 9.5], ["M9", 32.540, 12.5], ["M9", 32.540, 15.5], ["M9", 32.540, 18.5],
+  ["M9", 32.540, 56.5], ["M9", 32.540, 59.5], ["M9", 32.540, 62.5], ["M9", 32.540, 65.5], ["M9", 32.540, 68.5],
+  ["M9", 32.540, 106.5], ["M9", 32.540, 109.5], ["M9", 32.540, 112.5], ["M9", 32.540, 115.5], ["M9", 32.540, 118.5],
+  ["M9", 32.540, 156.5], ["M9", 32.540, 159.5], ["M9", 32.540, 162.5], ["M9", 32.540, 165.5], ["M9", 32.540, 168.5],
+  ["M9", 32.540, 206.5], ["M9", 32.540, 209.5], ["M9", 32.540, 212.5], ["M9", 32.540, 215.5], ["M9", 32.540, 218.5],
+  ["M9", 32.540, 256.5], ["M9", 32.540, 259.5], ["M9", 32.540, 262.5], ["M9", 32.540, 265.5], ["M9", 32.540, 268.5],
+  ["M9", 32.540, 306.5], ["M9", 32.540, 309.5], ["M9", 32.540, 312.5], ["M9", 32.540, 315.5], ["M9", 32.540, 318.5],
+  ["M9", 75.740, 31.5], ["M9", 75.740, 34.5], ["M9", 75.740, 37.5], ["M9", 75.740, 40.5], ["M9", 75.740, 43.5],
+  ["M9", 75.740, 81.5], ["M9", 75.740, 84.5], ["M9", 75.740, 87.5], ["M9", 75.740, 90.5], ["M9", 75.740, 93.5],
+  ["M9", 75.740, 131.5], ["M9", 75.740, 134.5], ["M9", 75.740, 137.5], ["M9", 75.740, 140.5], ["M9", 75.740, 143.5],
+  ["M9", 75.740, 181.5], ["M9", 75.740, 184.5], ["M9", 75.740, 187.5], ["M9", 75.740, 190.5], ["M9", 75.740, 193.5],
+  ["M9", 75.740, 231.5], ["M9", 75.740, 234.5], ["M9", 75.740, 237.5], ["M9", 75.740, 240.5], ["M9", 75.740, 243.5],
+  ["M9", 75.740, 281.5], ["M9", 75.740, 284.5], ["M9", 75.740, 287.5], ["M9", 75.740, 290.5], ["M9", 75.740, 293.5],
+  ["M9", 118.940, 6.5], ["M9", 118.940, 9.5], ["M9", 118.940, 12.5], ["M9", 118.940, 15.5], ["M9", 118.940, 18.5],
+  ["M9", 118.940, 56.5], ["M9", 118.940, 59.5], ["M9", 118.940, 62.5], ["M9", 118.940, 65.5], ["M9", 118.940, 68.5],
+  ["M9", 118.940, 106.5], ["M9", 118.940, 109.5], ["M9", 118.940, 112.5], ["M9", 118.940, 115.5], ["M9", 118.940, 118.5],
+  ["M9", 118.940, 156.5], ["M9", 118.940, 159.5], ["M9", 118.940, 162.5], ["M9", 118.940, 165.5], ["M9", 118.940, 168.5],
+  ["M9", 118.940, 206.5], ["M9", 118.940, 209.5], ["M9", 118.940, 212.5], ["M9", 118.940, 215.5], ["M9", 118.940, 218.5],
+  ["M9", 118.940, 256.5], ["M9", 118.940, 259.5], ["M9", 118.940, 262.5], ["M9", 118.940, 265.5], ["M9", 118.940, 268.5],
+  ["M9", 118.940, 306.5], ["M9", 118.940, 309.5], ["M9", 118.940, 312.5], ["M9", 118.940, 315.5], ["M9", 118.940, 318.5],
+  ["M9", 162.140, 31.5], ["M9", 162.140, 34.5], ["M9", 162.140, 37.5], ["M9", 162.140, 40.5], ["M9", 162.140, 43.5],
+  ["M9", 162.140, 81.5], ["M9", 162.140, 84.5], ["M9", 162.140, 87.5], ["M9", 162.140, 90.5], ["M9", 162.140, 93.5],
+  ["M9", 162.140, 131.5], ["M9", 162.140, 134.5], ["M9", 162.140, 137.5], ["M9", 162.140, 140.5], ["M9", 162.140, 143.5],
+  ["M9", 162.140, 181.5], ["M9", 162.140, 184.5], ["M9", 162.140, 187.5], ["M9", 162.140, 190.5], ["M9", 162.140, 193.5],
+  ["M9", 162.140, 231.5], ["M9", 162.140, 234.5], ["M9", 162.140, 237.5], ["M9", 162.140, 240.5], ["M9", 162.140, 243.5],
+  ["M9", 162.140, 281.5], ["M9", 162.140, 284.5], ["M9", 162.140, 287.5], ["M9", 162.140, 290.5], ["M9", 162.140, 293.5],
+  ["M9", 205.340, 6.5], ["M9", 205.340, 9.5], ["M9", 205.340, 12.5], ["M9", 205.340, 15.5], ["M9", 205.340, 18.5],
+  ["M9", 205.340, 56.5], ["M9", 205.340, 59.5], ["M9", 205.340, 62.5], ["M9", 205.340, 65.5], ["M9", 205.340, 68.5],
+  ["M9", 205.340, 106.5], ["M9", 205.340, 109.5], ["M9", 205.340, 112.5], ["M9", 205.340, 115.5], ["M9", 205.340, 118.5],
+  ["M9", 205.340, 156.5], ["M9", 205.340, 159.5], ["M9", 205.340, 162.5], ["M9", 205.340, 165.5], ["M9", 205.340, 168.5],
+  ["M9", 205.340, 206.5], ["M9", 205.340, 209.5], ["M9", 205.340, 212.5], ["M9", 205.340, 215.5], ["M9", 205.340, 218.5],
+  ["M9", 205.340, 256.5], ["M9", 205.340, 259.5], ["M9", 205.340, 262.5], ["M9", 205.340, 265.5], ["M9", 205.340, 268.5],
+  ["M9", 205.340, 306.5], ["M9", 205.340, 309.5], ["M9", 205.340, 312.5], ["M9", 205.340, 315.5], ["M9", 205.340, 318.5],
+  ["M9", 248.540, 31.5], ["M9", 248.540, 34.5], ["M9", 248.540, 37.5], ["M9", 248.540, 40.5], ["M9", 248.540, 43.5],
+  ["M9", 248.540, 81.5], ["M9", 248.540, 84.5], ["M9", 248.540, 87.5], ["M9", 248.540, 90.5], ["M9", 248.540, 93.5],
+  ["M9", 248.540, 131.5], ["M9", 248.540, 134.5], ["M9", 248.540, 137.5], ["M9", 248.540, 140.5], ["M9", 248.540, 143.5],
+  ["M9", 248.540, 181.5], ["M9", 248.540, 184.5], ["M9", 248.540, 187.5], ["M9", 248.540, 190.5], ["M9", 248.540, 193.5],
+  ["M9", 248.540, 231.5], ["M9", 248.540, 234.5], ["M9", 248.540, 237.5], ["M9", 248.540, 240.5], ["M9", 248.540, 243.5],
+  ["M9", 248.540, 281.5], ["M9", 248.540, 284.5], ["M9", 248.540, 287.5], ["M9", 248.540, 290.5], ["M9", 248.540, 293.5],
+  ["M9", 291.740, 6.5], ["M9", 291.740, 9.5], ["M9", 291.740, 12.5], ["M9", 291.740, 15.5], ["M9", 291.740, 18.5],
+  ["M9", 291.740, 56.5], ["M9", 291.740, 59.5], ["M9", 291.740, 62.5], ["M9", 291.740, 65.5], ["M9", 291.740, 68.5],
+  ["M9", 291.740, 106.5], ["M9", 291.740, 109.5], ["M9", 291.740, 112.5], ["M9", 291.740, 115.5], ["M9", 291.740, 118.5],
+  ["M9", 291.740, 156.5], ["M9", 291.740, 159.5], ["M9", 291.740, 162.5], ["M9", 291.740, 165.5], ["M9", 291.740, 168.5],
+  ["M9", 291.740, 206.5], ["M9", 291.740, 209.5], ["M9", 291.740, 212.5], ["M9", 291.740, 215.5], ["M9", 291.740, 218.5],
+  ["M9", 291.740, 256.5], ["M9", 291.740, 259.5], ["M9", 291.740, 262.5], ["M9", 291.740, 265.5], ["M9", 291.740, 268.5],
+  ["M9", 291.740, 306.5], ["M9", 291.740, 309.5], ["M9", 291.740, 312.5], ["M9", 291.740, 315.5], ["M9", 291.740, 318.5],
+  ["M9", 334.940, 31.5], ["M9", 334.940, 34.5], ["M9", 334.940, 37.5], ["M9", 334.940, 40.5], ["M9", 334.940, 43.5],
+  ["M9", 334.940, 81.5], ["M9", 334.940, 84.5], ["M9", 334.940, 87.5], ["M9", 334.940, 90.5], ["M9", 334.940, 93.5],
+  ["M9", 334.940, 131.5], ["M9", 334.940, 134.5], ["M9", 334.940, 137.5], ["M9", 334.940, 140.5], ["M9", 334.940, 143.5],
+  ["M9", 334.940, 181.5], ["M9", 334.940, 184.5], ["M9", 334.940, 187.5], ["M9", 334.940, 190.5], ["M9", 334.940, 193.5],
+  ["M9", 334.940, 231.5], ["M9", 334.940, 234.5], ["M9", 334.940, 237.5], ["M9", 334.940, 240.5], ["M9", 334.940, 243.5],
+  ["M9", 334.940, 281.5], ["M9", 334.940, 284.5], ["M9", 334.940, 287.5], ["M9", 334.940, 290.5], ["M9", 334.940, 293.5],
+  ["M9", 378.140, 6.5], ["M9", 378.140, 9.5], ["M9", 378.140, 12.5], ["M9", 378.140, 15.5], ["M9", 378.140, 18.5],
+  ["M9", 378.140, 56.5], ["M9", 378.140, 59.5], ["M9", 378.140, 62.5], ["M9", 378.140, 65.5], ["M9", 378.140, 68.5],
+  ["M9", 378.140, 106.5], ["M9", 378.140, 109.5], ["M9", 378.140, 112.5], ["M9", 378.140, 115.5], ["M9", 378.140, 118.5],
+  ["M9", 378.140, 156.5], ["M9", 378.140, 159.5], ["M9", 378.140, 162.5], ["M9", 378.140, 165.5], ["M9", 378.140, 168.5],
+  ["M9", 378.140, 206.5], ["M9", 378.140, 209.5], ["M9", 378.140, 212.5], ["M9", 378.140, 215.5], ["M9", 378.140, 218.5],
+  ["M9", 378.140, 256.5], ["M9", 378.140, 259.5], ["M9", 378.140, 262.5], ["M9", 378.140, 265.5], ["M9", 378.140, 268.5],
+  ["M9", 378.140, 306.5], ["M9", 378.140, 309.5], ["M9", 378.140, 312.5], ["M9", 378.140, 315.5], ["M9", 378.140, 318.5],
+  ["M9", 421.340, 31.5], ["M9", 421.340, 34.5], ["M9", 421.340, 37.5], ["M9", 421.340, 40.5], ["M9", 421.340, 43.5],
+  ["M9", 421.340, 81.5], ["M9", 421.340, 84.5], ["M9", 421.340, 87.5], ["M9", 421.340, 90.5], ["M9", 421.340, 93.5],
+  ["M9", 421.340, 131.5], ["M9", 421.340, 134.5], ["M9", 421.340, 137.5], ["M9", 421.340, 140.5], ["M9", 421.340, 143.5],
+  ["M9", 421.340, 181.5], ["M9", 421.340, 184.5], ["M9", 421.340, 187.5], ["M9", 421.340, 190.5], ["M9", 421.340, 193.5],
+  ["M9", 421.340, 231.5], ["M9", 421.340, 234.5], ["M9", 421.340, 237.5], ["M9", 421.340, 240.5], ["M9", 421.340, 243.5],
+  ["M9", 421.340, 281.5], ["M9", 421.340, 284.5], ["M9", 421.340, 287.5], ["M9", 421.340, 290.5], ["M9", 421.340, 293.5],
+  ["M9", 464.540, 6.5], ["M9", 464.540, 9.5], ["M9", 464.540, 12.5], ["M9", 464.540, 15.5], ["M9", 464.540, 18.5],
+  ["M9", 464.540, 56.5], ["M9", 464.540, 59.5], ["M9", 464.540, 62.5], ["M9", 464.540, 65.5], ["M9", 464.540, 68.5],
+  ["M9", 464.540, 106.5], ["M9", 464.540, 109.5], ["M9", 464.540, 112.5], ["M9", 464.540, 115.5], ["M9", 464.540, 118.5],
+  ["M9", 464.540, 156.5], ["M9", 464.540, 159.5], ["M9", 464.540, 162.5], ["M9", 464.540, 165.5], ["M9", 464.540, 168.5],
+  ["M9", 464.540, 206.5], ["M9", 464.540, 209.5], ["M9", 464.540, 212.5], ["M9", 464.540, 215.5], ["M9", 464.540, 218.5],
+  ["M9", 464.540, 256.5], ["M9", 464.540, 259.5], ["M9", 464.540, 262.5], ["M9", 464.540, 265.5], ["M9", 464.540, 268.5],
+  ["M9", 464.540, 306.5], ["M9", 464.540, 309.5], ["M9", 464.540, 312.5], ["M9", 464.540, 315.5], ["M9", 464.540, 318.5],
+  ["M9", 507.740, 31.5], ["M9", 507.740, 34.5], ["M9", 507.740, 37.5], ["M9", 507.740, 40.5], ["M9", 507.740, 43.5],
+  ["M9", 507.740, 81.5], ["M9", 507.740, 84.5], ["M9", 507.740, 87.5], ["M9", 507.740, 90.5], ["M9", 507.740, 93.5],
+  ["M9", 507.740, 131.5], ["M9", 507.740, 134.5], ["M9", 507.740, 137.5], ["M9", 507.740, 140.5], ["M9", 507.740, 143.5],
+  ["M9", 507.740, 181.5], ["M9", 507.740, 184.5], ["M9", 507.740, 187.5], ["M9", 507.740, 190.5], ["M9", 507.740, 193.5],
+  ["M9", 507.740, 231.5], ["M9", 507.740, 234.5], ["M9", 507.740, 237.5], ["M9", 507.740, 240.5], ["M9", 507.740, 243.5],
+  ["M9", 507.740, 281.5], ["M9", 507.740, 284.5], ["M9", 507.740, 287.5], ["M9", 507.740, 290.5], ["M9", 507.740, 293.5],
+  ["M9", 550.940, 6.5], ["M9", 550.940, 9.5], ["M9", 550.940, 12.5], ["M9", 550.940, 15.5], ["M9", 550.940, 18.5],
+  ["M9", 550.940, 56.5], ["M9", 550.940, 59.5], ["M9", 550.940, 62.5], ["M9", 550.940, 65.5], ["M9", 550.940, 68.5],
+  ["M9", 550.940, 106.5], ["M9", 550.940, 109.5], ["M9", 550.940, 112.5], ["M9", 550.940, 115.5], ["M9", 550.940, 118.5],
+  ["M9", 550.940, 156.5], ["M9", 550.940, 159.5], ["M9", 550.940, 162.5], ["M9", 550.940, 165.5], ["M9", 550.940, 168.5],
+  ["M9", 550.940, 206.5], ["M9", 550.940, 209.5], ["M9", 550.940, 212.5], ["M9", 550.940, 215.5], ["M9", 550.940, 218.5],
+  ["M9", 550.940, 256.5], ["M9", 550.940, 259.5], ["M9", 550.940, 262.5], ["M9", 550.940, 265.5], ["M9", 550.940, 268.5],
+  ["M9", 550.940, 306.5], ["M9", 550.940, 309.5], ["M9", 550.940, 312.5], ["M9", 550.940, 315.5], ["M9", 550.940, 318.5],
+  ["M9", 594.140, 31.5], ["M9", 594.140, 34.5], ["M9", 594.140, 37.5], ["M9", 594.140, 40.5], ["M9", 594.140, 43.5],
+  ["M9", 594.140, 81.5], ["M9", 594.140, 84.5], ["M9", 594.140, 87.5], ["M9", 594.140, 90.5], ["M9", 594.140, 93.5],
+  ["M9", 594.140, 131.5], ["M9", 594.140, 134.5], ["M9", 594.140, 137.5], ["M9", 594.140, 140.5], ["M9", 594.140, 143.5],
+  ["M9", 594.140, 181.5], ["M9", 594.140, 184.5], ["M9", 594.140, 187.5], ["M9", 594.140, 190.5], ["M9", 594.140, 193.5],
+  ["M9", 594.140, 231.5], ["M9", 594.140, 234.5], ["M9", 594.140, 237.5], ["M9", 594.140, 240.5], ["M9", 594.140, 243.5],
+  ["M9", 594.140, 281.5], ["M9", 594.140, 284.5], ["M9", 594.140, 287.5], ["M9", 594.140, 290.5], ["M9", 594.140, 293.5],
+  ["M9", 637.340, 6.5], ["M9", 637.340, 9.5], ["M9", 637.340, 12.5], ["M9", 637.340, 15.5], ["M9", 637.340, 18.5],
+  ["M9", 637.340, 56.5], ["M9", 637.340, 59.5], ["M9", 637.340, 62.5], ["M9", 637.340, 65.5], ["M9", 637.340, 68.5],
+  ["M9", 637.340, 106.5], ["M9", 637.340, 109.5], ["M9", 637.340, 112.5], ["M9", 637.340, 115.5], ["M9", 637.340, 118.5],
+  ["M9", 637.340, 156.5], ["M9", 637.340, 159.5], ["M9", 637.340, 162.5], ["M9", 637.340, 165.5], ["M9", 637.340, 168.5],
+  ["M9", 637.340, 206.5], ["M9", 637.340, 209.5], ["M9", 637.340, 212.5], ["M9", 637.340, 215.5], ["M9", 637.340, 218.5],
+  ["M9", 637.340, 256.5], ["M9", 637.340, 259.5], ["M9", 637.340, 262.5], ["M9", 637.340, 265.5], ["M9", 637.340, 268.5],
+  ["M9", 637.340, 306.5], ["M9", 637.340, 309.5], ["M9", 637.340, 312.5], ["M9", 637.340, 315.5], ["M9", 637.340, 318.5],
 ]
 sources.VSS = [
-  ["M9", 4.540, 31.5], ["M9", 4.540, 34.5], ["M9", 4.540, 37.5], ["M9", 4.540, 40.5], ["M9", 4.540, 43.5],
-  ["M9", 4.540, 81.5], ["M9", 4.540, 84.5], ["M9", 4.540, 87.5], ["M9", 4.540, 90.5], ["M9", 4.540, 93.5],
-  ["M9", 4.540, 131.5], ["M9", 4.540, 134.5], ["M9", 4.540, 137.5], ["M9", 4.540, 140.5], ["M9", 4.540, 143.5],
-  ["M9", 4.540, 181.5], ["M9", 4.540, 184.5], ["M9", 4.540, 187.5], ["M9", 4.540, 190.5], ["M9", 4.540, 193.5],
-  ["M9", 4.540, 231.5], ["M9", 4.540, 234.5], ["M9", 4.540, 237.5], ["M9", 4.540, 240.5], ["M9", 4.540, 243.5],
-  ["M9", 4.540, 281.5], ["M9", 4.540, 284.5], ["M9", 4.540, 287.5], ["M9", 4.540, 290.5], ["M9", 4.540, 293.5],
-  ["M9", 47.740, 6.5], ["M9", 47.740, 9.5], ["M9", 47.740, 12.5], ["M9", 47.740, 15.5], ["M9", 47.740, 18.5],
-  ["M9", 47.740, 56.5], ["M9", 47.740, 59.5], ["M9", 47.740, 62.5], ["M9", 47.740, 65.5], ["M9", 47.740, 68.5],
-  ["M9", 47.740, 106.5], ["M9", 47.740, 109.5], ["M9", 47.740, 112.5], ["M9", 47.740, 115.5], ["M9", 47.740, 118.5],
-  ["M9", 47.740, 156.5], ["M9", 47.740, 159.5], ["M9", 47.740, 162.5], ["M9", 47.740, 165.5], ["M9", 47.740, 168.5],
-  ["M9", 47.740, 206.5], ["M9", 47.740, 209.5], ["M9", 47.740, 212.5], ["M9", 47.740, 215.5], ["M9", 47.740, 218.5],
-  ["M9", 47.740, 256.5], ["M9", 47.740, 259.5], ["M9", 47.740, 262.5], ["M9", 47.740, 265.5], ["M9", 47.740, 268.5],
-  ["M9", 47.740, 306.5], ["M9", 47.740, 309.5], ["M9", 47.740, 312.5], ["M9", 47.740, 315.5], ["M9", 47.740, 318.5],
-  ["M9", 90.940, 31.5], ["M9", 90.940, 34.5], ["M9", 90.940, 37.5], ["M9", 90.940, 40.5], ["M9", 90.940, 43.5],
-  ["M9", 90.940, 81.5], ["M9", 90.940, 84.5], ["M9", 90.940, 87.5], ["M9", 90.940, 90.5], ["M9", 90.940, 93.5],
-  ["M9", 90.940, 131.5], ["M9", 90.940, 134.5], ["M9", 90.940, 137.5], ["M9", 90.940, 140.5], ["M9", 90.940, 143.5],
-  ["M9", 90.940, 181.5], ["M9", 90.940, 184.5], ["M9", 90.940, 187.5], ["M9", 90.940, 190.5], ["M9", 90.940, 193.5],
-  ["M9", 90.940, 231.5], ["M9", 90.940, 234.5], ["M9", 90.940, 237.5], ["M9", 90.940, 240.5], ["M9", 90.940, 243.5],
-  ["M9", 90.940, 281.5], ["M9", 90.940, 284.5], ["M9", 90.940, 287.5], ["M9", 90.940, 290.5], ["M9", 90.940, 293.5],
-  ["M9", 134.140, 6.5], ["M9", 134.140, 9.5], ["M9", 134.140, 12.5], ["M9", 134.140, 15.5], ["M9", 134.140, 18.5],
-  ["M9", 134.140, 56.5], ["M9", 134.140, 59.5], ["M9", 134.140, 62.5], ["M9", 134.140, 65.5], ["M9", 134.140, 68.5],
-  ["M9", 134.140, 106.5], ["M9", 134.140, 109.5], ["M9", 134.140, 112.5], ["M9", 134.140, 115.5], ["M9", 134.140, 118.5],
-  ["M9", 134.140, 156.5], ["M9", 134.140, 159.5], ["M9", 134.140, 162.5], ["M9", 134.140, 165.5], ["M9", 134.140, 168.5],
-  ["M9", 134.140, 206.5], ["M9", 134.140, 209.5], ["M9", 134.140, 212.5], ["M9", 134.140, 215.5], ["M9", 134.140, 218.5],
-  ["M9", 134.140, 256.5], ["M9", 134.140, 259.5], ["M9", 134.140, 262.5], ["M9", 134.140, 265.5], ["M9", 134.140, 268.5],
-  ["M9", 134.140, 306.5], ["M9", 134.140, 309.5], ["M9", 134.140, 312.5], ["M9", 134.140, 315.5], ["M9", 134.140, 318.5],
-  ["M9", 177.340, 31.5], ["M9", 177.340, 34.5], ["M9", 177.340, 37.5], ["M9", 177.340, 40.5], ["M9", 177.340, 43.5],
-  ["M9", 177.340, 81.5], ["M9", 177.340, 84.5], ["M9", 177.340, 87.5], ["M9", 177.340, 90.5], ["M9", 177.340, 93.5],
-  ["M9", 177.340, 131.5], ["M9", 177.340, 134.5], ["M9", 177.340, 137.5], ["M9", 177.340, 140.5], ["M9", 177.340, 143.5],
-  ["M9", 177.340, 181.5], ["M9", 177.340, 184.5], ["M9", 177.340, 187.5], ["M9", 177.340, 190.5], ["M9", 177.340, 193.5],
-  ["M9", 177.340, 231.5], ["M9", 177.340, 234.5], ["M9", 177.340, 237.5], ["M9", 177.340, 240.5], ["M9", 177.340, 243.5],
-  ["M9", 177.340, 281.5], ["M9", 177.340, 284.5], ["M9", 177.340, 287.5], ["M9", 177.340, 290.5], ["M9", 177.340, 293.5],
-  ["M9", 220.540, 6.5], ["M9", 220.540, 9.5], ["M9", 220.540, 12.5], ["M9", 220.540, 15.5], ["M9", 220.540, 18.5],
-  ["M9", 220.540, 56.5], ["M9", 220.540, 59.5], ["M9", 220.540, 62.5], ["M9", 220.540, 65.5], ["M9", 220.540, 68.5],
-  ["M9", 220.540, 106.5], ["M9", 220.540, 109.5], ["M9", 220.540, 112.5], ["M9", 220.540, 115.5], ["M9", 220.540, 118.5],
-  ["M9", 220.540, 156.5], ["M9", 220.540, 159.5], ["M9", 220.540, 162.5], ["M9", 220.540, 165.5], ["M9", 220.540, 168.5],
-  ["M9", 220.540, 206.5], ["M9", 220.540, 209.5], ["M9", 220.540, 212.5], ["M9", 220.540, 215.5], ["M9", 220.540, 218.5],
-  ["M9", 220.540, 256.5], ["M9", 220.540, 259.5], ["M9", 220.540, 262.5], ["M9", 220.540, 265.5], ["M9", 220.540, 268.5],
-  ["M9", 220.540, 306.5], ["M9", 220.540, 309.5], ["M9", 220.540, 312.5], ["M9", 220.540, 315.5], ["M9", 220.540, 318.5],
-  ["M9", 263.740, 31.5], ["M9", 263.740, 34.5], ["M9", 263.740, 37.5], ["M9", 263.740, 40.5], ["M9", 263.740, 43.5],
-  ["M9", 263.740, 81.5], ["M9", 263.740, 84.5], ["M9", 263.740, 87.5], ["M9", 263.740, 90.5], ["M9", 263.740, 93.5],
-  ["M9", 263.740, 131.5], ["M9", 263.740, 134.5], ["M9", 263.740, 137.5], ["M9", 263.740, 140.5], ["M9", 263.740, 143.5],
-  ["M9", 263.740, 181.5], ["M9", 263.740, 184.5], ["M9", 263.740, 187.5], ["M9", 263.740, 190.5], ["M9", 263.740, 193.5],
-  ["M9", 263.740, 231.5], ["M9", 263.740, 234.5], ["M9", 263.740, 237.5], ["M9", 263.740, 240.5], ["M9", 263.740, 243.5],
-  ["M9", 263.740, 281.5], ["M9", 263.740, 284.5], ["M9", 263.740, 287.5], ["M9", 263.740, 290.5], ["M9", 263.740, 293.5],
-  ["M9", 306.940, 6.5], ["M9", 306.940, 9.5], ["M9", 306.940, 12.5], ["M9", 306.940, 15.5], ["M9", 306.940, 18.5],
-  ["M9", 306.940, 56.5], ["M9", 306.940, 59.5], ["M9", 306.940, 62.5], ["M9", 306.940, 65.5], ["M9", 306.940, 68.5],
-  ["M9", 306.940, 106.5], ["M9", 306.940, 109.5], ["M9", 306.940, 112.5], ["M9", 306.940, 115.5], ["M9", 306.940, 118.5],
-  ["M9", 306.940, 156.5], ["M9", 306.940, 159.5], ["M9", 306.940, 162.5], ["M9", 306.940, 165.5], ["M9", 306.940, 168.5],
-  ["M9", 306.940, 206.5], ["M9", 306.940, 209.5], ["M9", 306.940, 212.5], ["M9", 306.940, 215.5], ["M9", 306.940, 218.5],
-  ["M9", 306.940, 256.5], ["M9", 306.940, 259.5], ["M9", 306.940, 262.5], ["M9", 306.940, 265.5], ["M9", 306.940, 268.5],
-  ["M9", 306.940, 306.5], ["M9", 306.940, 309.5], ["M9", 306.940, 312.5], ["M9", 306.940, 315.5], ["M9", 306.940, 318.5],
-  ["M9", 350.140, 31.5], ["M9", 350.140, 34.5], ["M9", 350.140, 37.5], ["M9", 350.140, 40.5], ["M9", 350.140, 43.5],
-  ["M9", 350.140, 81.5], ["M9", 350.140, 84.5], ["M9", 350.140, 87.5], ["M9", 350.140, 90.5], ["M9", 350.140, 93.5],
-  ["M9", 350.140, 131.5], ["M9", 350.140, 134.5], ["M9", 350.140, 137.5], ["M9", 350.140, 140.5], ["M9", 350.140, 143.5],
-  ["M9", 350.140, 181.5], ["M9", 350.140, 184.5], ["M9", 350.140, 187.5], ["M9", 350.140, 190.5], ["M9", 350.140, 193.5],
-  ["M9", 350.140, 231.5], ["M9", 350.140, 234.5], ["M9", 350.140, 237.5], ["M9", 350.140, 240.5], ["M9", 350.140, 243.5],
-  ["M9", 350.140, 281.5], ["M9", 350.140, 284.5], ["M9", 350.140, 287.5], ["M9", 350.140, 290.5], ["M9", 350.140, 293.5],
-  ["M9", 393.340, 6.5], ["M9", 393.340, 9.5], ["M9", 393.340, 12.5], ["M9", 393.340, 15.5], ["M9", 393.340, 18.5],
-  ["M9", 393.340, 56.5], ["M9", 393.340, 59.5], ["M9", 393.340, 62.5], ["M9", 393.340, 65.5], ["M9", 393.340, 68.5],
-  ["M9", 393.340, 106.5], ["M9", 393.340, 109.5], ["M9", 393.340, 112.5], ["M9", 393.340, 115.5], ["M9", 393.340, 118.5],
-  ["M9", 393.340, 156.5], ["M9", 393.340, 159.5], ["M9", 393.340, 162.5], ["M9", 393.340, 165.5], ["M9", 393.340, 168.5],
-  ["M9", 393.340, 206.5], ["M9", 393.340, 209.5], ["M9", 393.340, 212.5], ["M9", 393.340, 215.5], ["M9", 393.340, 218.5],
-  ["M9", 393.340, 256.5], ["M9", 393.340, 259.5], ["M9", 393.340, 262.5], ["M9", 393.340, 265.5], ["M9", 393.340, 268.5],
-  ["M9", 393.340, 306.5], ["M9", 393.340, 309.5], ["M9", 393.340, 312.5], ["M9", 393.340, 315.5], ["M9", 393.340, 318.5],
-  ["M9", 436.540, 31.5], ["M9", 436.540, 34.5], ["M9", 436.540, 37.5], ["M9", 436.540, 40.5], ["M9", 436.540, 43.5],
-  ["M9", 436.540, 81.5], ["M9", 436.540, 84.5], ["M9", 436.540, 87.5], ["M9", 436.540, 90.5], ["M9", 436.540, 93.5],
-  ["M9", 436.540, 131.5], ["M9", 436.540, 134.5], ["M9", 436.540, 137.5], ["M9", 436.540, 140.5], ["M9", 436.540, 143.5],
-  ["M9", 436.540, 181.5], ["M9", 436.540, 184.5], ["M9", 436.540, 187.5], ["M9", 436.540, 190.5], ["M9", 436.540, 193.5],
-  ["M9", 436.540, 231.5], ["M9", 436.540, 234.5], ["M9", 436.540, 237.5], ["M9", 436.540, 240.5], ["M9", 436.540, 243.5],
-  ["M9", 436.540, 281.5], ["M9", 436.540, 284.5], ["M9", 436.540, 287.5], ["M9", 436.540, 290.5], ["M9", 436.540, 293.5],
-  ["M9", 479.740, 6.5], ["M9", 479.740, 9.5], ["M9", 479.740, 12.5], ["M9", 479.740, 15.5], ["M9", 479.740, 18.5],
-  ["M9", 479.740, 56.5], ["M9", 479.740, 59.5], ["M9", 479.740, 62.5], ["M9", 479.740, 65.5], ["M9", 479.740, 68.5],
-  ["M9", 479.740, 106.5], ["M9", 479.740, 109.5], ["M9", 479.740, 112.5], ["M9", 479.740, 115.5], ["M9", 479.740, 118.5],
-  ["M9", 479.740, 156.5], ["M9", 479.740, 159.5], ["M9", 479.740, 162.5], ["M9", 479.740, 165.5], ["M9", 479.740, 168.5],
-  ["M9", 479.740, 206.5], ["M9", 479.740, 209.5], ["M9", 479.740, 212.5], ["M9", 479.740, 215.5], ["M9", 479.740, 218.5],
-  ["M9", 479.740, 256.5], ["M9", 479.740, 259.5], ["M9", 479.740, 262.5], ["M9", 479.740, 265.5], ["M9", 479.740, 268.5],
-  ["M9", 479.740, 306.5], ["M9", 479.740, 309.5], ["M9", 479.740, 312.5], ["M9", 479.740, 315.5], ["M9", 479.740, 318.5],
-  ["M9", 522.940, 31.5], ["M9", 522.940, 34.5], ["M9", 522.940, 37.5], ["M9", 522.940, 40.5], ["M9", 522.940, 43.5],
-  ["M9", 522.940, 81.5], ["M9", 522.940, 84.5], ["M9", 522.940, 87.5], ["M9", 522.940, 90.5], ["M9", 522.940, 93.5],
-  ["M9", 522.940, 131.5], ["M9", 522.940, 134.5], ["M9", 522.940, 137.5], ["M9", 522.940, 140.5], ["M9", 522.940, 143.5],
-  ["M9", 522.940, 181.5], ["M9", 522.940, 184.5], ["M9", 522.940, 187.5], ["M9", 522.940, 190.5], ["M9", 522.940, 193.5],
-  ["M9", 522.940, 231.5], ["M9", 522.940, 234.5], ["M9", 522.940, 237.5], ["M9", 522.940, 240.5], ["M9", 522.940, 243.5],
-  ["M9", 522.940, 281.5], ["M9", 522.940, 284.5], ["M9", 522.940, 287.5], ["M9", 522.940, 290.5], ["M9", 522.940, 293.5],
-  ["M9", 566.140, 6.5], ["M9", 566.140, 9.5], ["M9", 566.140, 12.5], ["M9", 566.140, 15.5], ["M9", 566.140, 18.5],
-  ["M9", 566.140, 56.5], ["M9", 566.140, 59.5], ["M9", 566.140, 62.5], ["M9", 566.140, 65.5], ["M9", 566.140, 68.5],
-  ["M9", 566.140, 106.5], ["M9", 566.140, 109.5], ["M9", 566.140, 112.5], ["M9", 566.140, 115.5], ["M9", 566.140, 118.5],
-  ["M9", 566.140, 156.5], ["M9", 566.140, 159.5], ["M9", 566.140, 162.5], ["M9", 566.140, 165.5], ["M9", 566.140, 168.5],
-  ["M9", 566.140, 206.5], ["M9", 566.140, 209.5], ["M9", 566.140, 212.5], ["M9", 566.140, 215.5], ["M9", 566.140, 218.5],
-  ["M9", 566.140, 256.5], ["M9", 566.140, 259.5], ["M9", 566.140, 262.5], ["M9", 566.140, 265.5], ["M9", 566.140, 268.5],
-  ["M9", 566.140, 306.5], ["M9", 566.140, 309.5], ["M9", 566.140, 312.5], ["M9", 566.140, 315.5], ["M9", 566.140, 318.5],
-  ["M9", 609.340, 31.5], ["M9", 609.340, 34.5], ["M9", 609.340, 37.5], ["M9", 609.340, 40.5], ["M9", 609.340, 43.5],
-  ["M9", 609.340, 81.5], ["M9", 609.340, 84.5], ["M9", 609.340, 87.5], ["M9", 609.340, 90.5], ["M9", 609.340, 93.5],
-  ["M9", 609.340, 131.5], ["M9", 609.340, 134.5], ["M9", 609.340, 137.5], ["M9", 609.340, 140.5], ["M9", 609.340, 143.5],
-  ["M9", 609.340, 181.5], ["M9", 609.340, 184.5], ["M9", 609.340, 187.5], ["M9", 609.340, 190.5], ["M9", 609.340, 193.5],
-  ["M9", 609.340, 231.5], ["M9", 609.340, 234.5], ["M9", 609.340, 237.5], ["M9", 609.340, 240.5], ["M9", 609.340, 243.5],
-  ["M9", 609.340, 281.5], ["M9", 609.340, 284.5], ["M9", 609.340, 287.5], ["M9", 609.340, 290.5], ["M9", 609.340, 293.5],
+  ["M9", 26.140, 31.5], ["M9", 26.140, 34.5], ["M9", 26.140, 37.5], ["M9", 26.140, 40.5], ["M9", 26.140, 43.5],
+  ["M9", 26.140, 81.5], ["M9", 26.140, 84.5], ["M9", 26.140, 87.5], ["M9", 26.140, 90.5], ["M9", 26.140, 93.5],
+  ["M9", 26.140, 131.5], ["M9", 26.140, 134.5], ["M9", 26.140, 137.5], ["M9", 26.140, 140.5], ["M9", 26.140, 143.5],
+  ["M9", 26.140, 181.5], ["M9", 26.140, 184.5], ["M9", 26.140, 187.5], ["M9", 26.140, 190.5], ["M9", 26.140, 193.5],
+  ["M9", 26.140, 231.5], ["M9", 26.140, 234.5], ["M9", 26.140, 237.5], ["M9", 26.140, 240.5], ["M9", 26.140, 243.5],
+  ["M9", 26.140, 281.5], ["M9", 26.140, 284.5], ["M9", 26.140, 287.5], ["M9", 26.140, 290.5], ["M9", 26.140, 293.5],
+  ["M9", 69.340, 6.5], ["M9", 69.340, 9.5], ["M9", 69.340, 12.5], ["M9", 69.340, 15.5], ["M9", 69.340, 18.5],
+  ["M9", 69.340, 56.5], ["M9", 69.340, 59.5], ["M9", 69.340, 62.5], ["M9", 69.340, 65.5], ["M9", 69.340, 68.5],
+  ["M9", 69.340, 106.5], ["M9", 69.340, 109.5], ["M9", 69.340, 112.5], ["M9", 69.340, 115.5], ["M9", 69.340, 118.5],
+  ["M9", 69.340, 156.5], ["M9", 69.340, 159.5], ["M9", 69.340, 162.5], ["M9", 69.340, 165.5], ["M9", 69.340, 168.5],
+  ["M9", 69.340, 206.5], ["M9", 69.340, 209.5], ["M9", 69.340, 212.5], ["M9", 69.340, 215.5], ["M9", 69.340, 218.5],
+  ["M9", 69.340, 256.5], ["M9", 69.340, 259.5], ["M9", 69.340, 262.5], ["M9", 69.340, 265.5], ["M9", 69.340, 268.5],
+  ["M9", 69.340, 306.5], ["M9", 69.340, 309.5], ["M9", 69.340, 312.5], ["M9", 69.340, 315.5], ["M9", 69.340, 318.5],
+  ["M9", 112.540, 31.5], ["M9", 112.540, 34.5], ["M9", 112.540, 37.5], ["M9", 112.540, 40.5], ["M9", 112.540, 43.5],
+  ["M9", 112.540, 81.5], ["M9", 112.540, 84.5], ["M9", 112.540, 87.5], ["M9", 112.540, 90.5], ["M9", 112.540, 93.5],
+  ["M9", 112.540, 131.5], ["M9", 112.540, 134.5], ["M9", 112.540, 137.5], ["M9", 112.540, 140.5], ["M9", 112.540, 143.5],
+  ["M9", 112.540, 181.5], ["M9", 112.540, 184.5], ["M9", 112.540, 187.5], ["M9", 112.540, 190.5], ["M9", 112.540, 193.5],
+  ["M9", 112.540, 231.5], ["M9", 112.540, 234.5], ["M9", 112.540, 237.5], ["M9", 112.540, 240.5], ["M9", 112.540, 243.5],
+  ["M9", 112.540, 281.5], ["M9", 112.540, 284.5], ["M9", 112.540, 287.5], ["M9", 112.540, 290.5], ["M9", 112.540, 293.5],
+  ["M9", 155.740, 6.5], ["M9", 155.740, 9.5], ["M9", 155.740, 12.5], ["M9", 155.740, 15.5], ["M9", 155.740, 18.5],
+  ["M9", 155.740, 56.5], ["M9", 155.740, 59.5], ["M9", 155.740, 62.5], ["M9", 155.740, 65.5], ["M9", 155.740, 68.5],
+  ["M9", 155.740, 106.5], ["M9", 155.740, 109.5], ["M9", 155.740, 112.5], ["M9", 155.740, 115.5], ["M9", 155.740, 118.5],
+  ["M9", 155.740, 156.5], ["M9", 155.740, 159.5], ["M9", 155.740, 162.5], ["M9", 155.740, 165.5], ["M9", 155.740, 168.5],
+  ["M9", 155.740, 206.5], ["M9", 155.740, 209.5], ["M9", 155.740, 212.5], ["M9", 155.740, 215.5], ["M9", 155.740, 218.5],
+  ["M9", 155.740, 256.5], ["M9", 155.740, 259.5], ["M9", 155.740, 262.5], ["M9", 155.740, 265.5], ["M9", 155.740, 268.5],
+  ["M9", 155.740, 306.5], ["M9", 155.740, 309.5], ["M9", 155.740, 312.5], ["M9", 155.740, 315.5], ["M9", 155.740, 318.5],
+  ["M9", 198.940, 31.5], ["M9", 198.940, 34.5], ["M9", 198.940, 37.5], ["M9", 198.940, 40.5], ["M9", 198.940, 43.5],
+  ["M9", 198.940, 81.5], ["M9", 198.940, 84.5], ["M9", 198.940, 87.5], ["M9", 198.940, 90.5], ["M9", 198.940, 93.5],
+  ["M9", 198.940, 131.5], ["M9", 198.940, 134.5], ["M9", 198.940, 137.5], ["M9", 198.940, 140.5], ["M9", 198.940, 143.5],
+  ["M9", 198.940, 181.5], ["M9", 198.940, 184.5], ["M9", 198.940, 187.5], ["M9", 198.940, 190.5], ["M9", 198.940, 193.5],
+  ["M9", 198.940, 231.5], ["M9", 198.940, 234.5], ["M9", 198.940, 237.5], ["M9", 198.940, 240.5], ["M9", 198.940, 243.5],
+  ["M9", 198.940, 281.5], ["M9", 198.940, 284.5], ["M9", 198.940, 287.5], ["M9", 198.940, 290.5], ["M9", 198.940, 293.5],
+  ["M9", 242.140, 6.5], ["M9", 242.140, 9.5], ["M9", 242.140, 12.5], ["M9", 242.140, 15.5], ["M9", 242.140, 18.5],
+  ["M9", 242.140, 56.5], ["M9", 242.140, 59.5], ["M9", 242.140, 62.5], ["M9", 242.140, 65.5], ["M9", 242.140, 68.5],
+  ["M9", 242.140, 106.5], ["M9", 242.140, 109.5], ["M9", 242.140, 112.5], ["M9", 242.140, 115.5], ["M9", 242.140, 118.5],
+  ["M9", 242.140, 156.5], ["M9", 242.140, 159.5], ["M9", 242.140, 162.5], ["M9", 242.140, 165.5], ["M9", 242.140, 168.5],
+  ["M9", 242.140, 206.5], ["M9", 242.140, 209.5], ["M9", 242.140, 212.5], ["M9", 242.140, 215.5], ["M9", 242.140, 218.5],
+  ["M9", 242.140, 256.5], ["M9", 242.140, 259.5], ["M9", 242.140, 262.5], ["M9", 242.140, 265.5], ["M9", 242.140, 268.5],
+  ["M9", 242.140, 306.5], ["M9", 242.140, 309.5], ["M9", 242.140, 312.5], ["M9", 242.140, 315.5], ["M9", 242.140, 318.5],
+  ["M9", 285.340, 31.5], ["M9", 285.340, 34.5], ["M9", 285.340, 37.5], ["M9", 285.340, 40.5], ["M9", 285.340, 43.5],
+  ["M9", 285.340, 81.5], ["M9", 285.340, 84.5], ["M9", 285.340, 87.5], ["M9", 285.340, 90.5], ["M9", 285.340, 93.5],
+  ["M9", 285.340, 131.5], ["M9", 285.340, 134.5], ["M9", 285.340, 137.5], ["M9", 285.340, 140.5], ["M9", 285.340, 143.5],
+  ["M9", 285.340, 181.5], ["M9", 285.340, 184.5], ["M9", 285.340, 187.5], ["M9", 285.340, 190.5], ["M9", 285.340, 193.5],
+  ["M9", 285.340, 231.5], ["M9", 285.340, 234.5], ["M9", 285.340, 237.5], ["M9", 285.340, 240.5], ["M9", 285.340, 243.5],
+  ["M9", 285.340, 281.5], ["M9", 285.340, 284.5], ["M9", 285.340, 287.5], ["M9", 285.340, 290.5], ["M9", 285.340, 293.5],
+  ["M9", 328.540, 6.5], ["M9", 328.540, 9.5], ["M9", 328.540, 12.5], ["M9", 328.540, 15.5], ["M9", 328.540, 18.5],
+  ["M9", 328.540, 56.5], ["M9", 328.540, 59.5], ["M9", 328.540, 62.5], ["M9", 328.540, 65.5], ["M9", 328.540, 68.5],
+  ["M9", 328.540, 106.5], ["M9", 328.540, 109.5], ["M9", 328.540, 112.5], ["M9", 328.540, 115.5], ["M9", 328.540, 118.5],
+  ["M9", 328.540, 156.5], ["M9", 328.540, 159.5], ["M9", 328.540, 162.5], ["M9", 328.540, 165.5], ["M9", 328.540, 168.5],
+  ["M9", 328.540, 206.5], ["M9", 328.540, 209.5], ["M9", 328.540, 212.5], ["M9", 328.540, 215.5], ["M9", 328.540, 218.5],
+  ["M9", 328.540, 256.5], ["M9", 328.540, 259.5], ["M9", 328.540, 262.5], ["M9", 328.540, 265.5], ["M9", 328.540, 268.5],
+  ["M9", 328.540, 306.5], ["M9", 328.540, 309.5], ["M9", 328.540, 312.5], ["M9", 328.540, 315.5], ["M9", 328.540, 318.5],
+  ["M9", 371.740, 31.5], ["M9", 371.740, 34.5], ["M9", 371.740, 37.5], ["M9", 371.740, 40.5], ["M9", 371.740, 43.5],
+  ["M9", 371.740, 81.5], ["M9", 371.740, 84.5], ["M9", 371.740, 87.5], ["M9", 371.740, 90.5], ["M9", 371.740, 93.5],
+  ["M9", 371.740, 131.5], ["M9", 371.740, 134.5], ["M9", 371.740, 137.5], ["M9", 371.740, 140.5], ["M9", 371.740, 143.5],
+  ["M9", 371.740, 181.5], ["M9", 371.740, 184.5], ["M9", 371.740, 187.5], ["M9", 371.740, 190.5], ["M9", 371.740, 193.5],
+  ["M9", 371.740, 231.5], ["M9", 371.740, 234.5], ["M9", 371.740, 237.5], ["M9", 371.740, 240.5], ["M9", 371.740, 243.5],
+  ["M9", 371.740, 281.5], ["M9", 371.740, 284.5], ["M9", 371.740, 287.5], ["M9", 371.740, 290.5], ["M9", 371.740, 293.5],
+  ["M9", 414.940, 6.5], ["M9", 414.940, 9.5], ["M9", 414.940, 12.5], ["M9", 414.940, 15.5], ["M9", 414.940, 18.5],
+  ["M9", 414.940, 56.5], ["M9", 414.940, 59.5], ["M9", 414.940, 62.5], ["M9", 414.940, 65.5], ["M9", 414.940, 68.5],
+  ["M9", 414.940, 106.5], ["M9", 414.940, 109.5], ["M9", 414.940, 112.5], ["M9", 414.940, 115.5], ["M9", 414.940, 118.5],
+  ["M9", 414.940, 156.5], ["M9", 414.940, 159.5], ["M9", 414.940, 162.5], ["M9", 414.940, 165.5], ["M9", 414.940, 168.5],
+  ["M9", 414.940, 206.5], ["M9", 414.940, 209.5], ["M9", 414.940, 212.5], ["M9", 414.940, 215.5], ["M9", 414.940, 218.5],
+  ["M9", 414.940, 256.5], ["M9", 414.940, 259.5], ["M9", 414.940, 262.5], ["M9", 414.940, 265.5], ["M9", 414.940, 268.5],
+  ["M9", 414.940, 306.5], ["M9", 414.940, 309.5], ["M9", 414.940, 312.5], ["M9", 414.940, 315.5], ["M9", 414.940, 318.5],
+  ["M9", 458.140, 31.5], ["M9", 458.140, 34.5], ["M9", 458.140, 37.5], ["M9", 458.140, 40.5], ["M9", 458.140, 43.5],
+  ["M9", 458.140, 81.5], ["M9", 458.140, 84.5], ["M9", 458.140, 87.5], ["M9", 458.140, 90.5], ["M9", 458.140, 93.5],
+  ["M9", 458.140, 131.5], ["M9", 458.140, 134.5], ["M9", 458.140, 137.5], ["M9", 458.140, 140.5], ["M9", 458.140, 143.5],
+  ["M9", 458.140, 181.5], ["M9", 458.140, 184.5], ["M9", 458.140, 187.5], ["M9", 458.140, 190.5], ["M9", 458.140, 193.5],
+  ["M9", 458.140, 231.5], ["M9", 458.140, 234.5], ["M9", 458.140, 237.5], ["M9", 458.140, 240.5], ["M9", 458.140, 243.5],
+  ["M9", 458.140, 281.5], ["M9", 458.140, 284.5], ["M9", 458.140, 287.5], ["M9", 458.140, 290.5], ["M9", 458.140, 293.5],
+  ["M9", 501.340, 6.5], ["M9", 501.340, 9.5], ["M9", 501.340, 12.5], ["M9", 501.340, 15.5], ["M9", 501.340, 18.5],
+  ["M9", 501.340, 56.5], ["M9", 501.340, 59.5], ["M9", 501.340, 62.5], ["M9", 501.340, 65.5], ["M9", 501.340, 68.5],
+  ["M9", 501.340, 106.5], ["M9", 501.340, 109.5], ["M9", 501.340, 112.5], ["M9", 501.340, 115.5], ["M9", 501.340, 118.5],
+  ["M9", 501.340, 156.5], ["M9", 501.340, 159.5], ["M9", 501.340, 162.5], ["M9", 501.340, 165.5], ["M9", 501.340, 168.5],
+  ["M9", 501.340, 206.5], ["M9", 501.340, 209.5], ["M9", 501.340, 212.5], ["M9", 501.340, 215.5], ["M9", 501.340, 218.5],
+  ["M9", 501.340, 256.5], ["M9", 501.340, 259.5], ["M9", 501.340, 262.5], ["M9", 501.340, 265.5], ["M9", 501.340, 268.5],
+  ["M9", 501.340, 306.5], ["M9", 501.340, 309.5], ["M9", 501.340, 312.5], ["M9", 501.340, 315.5], ["M9", 501.340, 318.5],
+  ["M9", 544.540, 31.5], ["M9", 544.540, 34.5], ["M9", 544.540, 37.5], ["M9", 544.540, 40.5], ["M9", 544.540, 43.5],
+  ["M9", 544.540, 81.5], ["M9", 544.540, 84.5], ["M9", 544.540, 87.5], ["M9", 544.540, 90.5], ["M9", 544.540, 93.5],
+  ["M9", 544.540, 131.5], ["M9", 544.540, 134.5], ["M9", 544.540, 137.5], ["M9", 544.540, 140.5], ["M9", 544.540, 143.5],
+  ["M9", 544.540, 181.5], ["M9", 544.540, 184.5], ["M9", 544.540, 187.5], ["M9", 544.540, 190.5], ["M9", 544.540, 193.5],
+  ["M9", 544.540, 231.5], ["M9", 544.540, 234.5], ["M9", 544.540, 237.5], ["M9", 544.540, 240.5], ["M9", 544.540, 243.5],
+  ["M9", 544.540, 281.5], ["M9", 544.540, 284.5], ["M9", 544.540, 287.5], ["M9", 544.540, 290.5], ["M9", 544.540, 293.5],
+  ["M9", 587.740, 6.5], ["M9", 587.740, 9.5], ["M9", 587.740, 12.5], ["M9", 587.740, 15.5], ["M9", 587.740, 18.5],
+  ["M9", 587.740, 56.5], ["M9", 587.740, 59.5], ["M9", 587.740, 62.5], ["M9", 587.740, 65.5], ["M9", 587.740, 68.5],
+  ["M9", 587.740, 106.5], ["M9", 587.740, 109.5], ["M9", 587.740, 112.5], ["M9", 587.740, 115.5], ["M9", 587.740, 118.5],
+  ["M9", 587.740, 156.5], ["M9", 587.740, 159.5], ["M9", 587.740, 162.5], ["M9", 587.740, 165.5], ["M9", 587.740, 168.5],
+  ["M9", 587.740, 206.5], ["M9", 587.740, 209.5], ["M9", 587.740, 212.5], ["M9", 587.740, 215.5], ["M9", 587.740, 218.5],
+  ["M9", 587.740, 256.5], ["M9", 587.740, 259.5], ["M9", 587.740, 262.5], ["M9", 587.740, 265.5], ["M9", 587.740, 268.5],
+  ["M9", 587.740, 306.5], ["M9", 587.740, 309.5], ["M9", 587.740, 312.5], ["M9", 587.740, 315.5], ["M9", 587.740, 318.5],
+  ["M9", 630.940, 31.5], ["M9", 630.940, 34.5], ["M9", 630.940, 37.5], ["M9", 630.940, 40.5], ["M9", 630.940, 43.5],
+  ["M9", 630.940, 81.5], ["M9", 630.940, 84.5], ["M9", 630.940, 87.5], ["M9", 630.940, 90.5], ["M9", 630.940, 93.5],
+  ["M9", 630.940, 131.5], ["M9", 630.940, 134.5], ["M9", 630.940, 137.5], ["M9", 630.940, 140.5], ["M9", 630.940, 143.5],
+  ["M9", 630.940, 181.5], ["M9", 630.940, 184.5], ["M9", 630.940, 187.5], ["M9", 630.940, 190.5], ["M9", 630.940, 193.5],
+  ["M9", 630.940, 231.5], ["M9", 630.940, 234.5], ["M9", 630.940, 237.5], ["M9", 630.940, 240.5], ["M9", 630.940, 243.5],
+  ["M9", 630.940, 281.5], ["M9", 630.940, 284.5], ["M9", 630.940, 287.5], ["M9", 630.940, 290.5], ["M9", 630.940, 293.5],
 ]
 
 [[mode]]
