@@ -305,6 +305,29 @@ Each unit on it (event FIFO, decoder, spine, partition command queue and slot
 bank) carries an assertion on its own latency, and the testbench runs with
 those assertions enabled.
 
+Scan
+----
+
+The top has six chains. Chains 0 to 3 run through the eight partitions and
+chain 4 through the top's own ``clk_core`` flops, all clocked by ``clk_core``.
+Chain 5 holds the top's ``clk_noc`` flops. Each chain shifts one bit a rising
+edge of its clock while ``scan_en`` is high, and the SRAMs are disabled
+meanwhile.
+
+These rules hold at the scan ports:
+
+- ``scan_en`` is held low in functional operation.
+- ``scan_en`` changes only while both clocks run at the 10 ns shift period or
+  are stopped, and at least 2 ns ahead of the next rising edge of either
+  clock. The flow times paths from ``scan_en`` over two core cycles on this
+  rule.
+- ``scan_in`` and ``scan_out`` change after a falling edge of their chain's
+  clock and are sampled at the rising edge.
+
+The top testbench asserts the first rule in every run, and the scan shift
+testbench asserts the second at every clock edge while it shifts the chains of
+the final netlists.
+
 Partition command bus
 ---------------------
 

@@ -2,6 +2,8 @@
 # LEVEL is npe_partition or pawnee_npe. INPUT is the level's netlist (.v) or
 # database (.odb), by default its sign-off netlist; the top also needs
 # PARTITION_INPUT, the partition's, linked into each of its eight instances.
+# SCAN_PLUSARGS goes to the simulation (+scan_en_at=NS moves the rise of
+# scan_en).
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -101,7 +103,7 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $define --
 fi
 
 # RUN
-timeout 1800 "$build/obj/scan_shift_tb" > "$build/run.log" 2>&1
+timeout 1800 "$build/obj/scan_shift_tb" ${SCAN_PLUSARGS:-} > "$build/run.log" 2>&1
 status=$?
 grep '^SCAN' "$build/run.log"
 result=$(grep '^SCAN \(PASS\|FAIL\)' "$build/run.log" | tail -n 1)

@@ -6,6 +6,7 @@ module scan_shift_tb;
 
   localparam int EXTRA_BITS = 64;       // checked beyond each chain's length
   localparam int LIMIT_NS = 10_000_000;
+  localparam real SCAN_EN_LEAD_NS = 2.0;  // two core periods, the flow's multicycle on scan_en
 
   // CLOCKS
   // The NoC clock runs at another period, so that a chain that crosses
@@ -15,6 +16,38 @@ module scan_shift_tb;
 
   always #5.0 clk_core = !clk_core;
   always #6.5 clk_noc = !clk_noc;
+
+  // SCAN ENABLE
+  // The flow times paths from scan_en over two core cycles, which holds only
+  // if scan_en changes at least that long ahead of the next rising edge of
+  // either clock. It rises at +scan_en_at (21 ns by default, 4 ns ahead of a
+  // core edge) and falls once every chain has finished.
+  logic scan_en = 1'b0;
+  real  scan_en_at = 21.0;
+  real  scan_en_changed = -1.0e9;
+  bit   scan_en_late = 1'b0;
+
+  task automatic drive_scan_en(logic value);
+    scan_en = value;
+    scan_en_changed = $realtime;
+  endtask
+
+  initial begin
+    void'($value$plusargs("scan_en_at=%f", scan_en_at));
+    #(scan_en_at) drive_scan_en(1'b1);
+  end
+
+  function automatic bit noc_edge_within(real from_ns, real span_ns);
+    real next_edge = 6.5 + 13.0 * $ceil((from_ns - 6.5) / 13.0);
+    return next_edge - from_ns < span_ns;
+  endfunction
+
+  always @(posedge clk_core or posedge clk_noc)
+    if ($realtime - scan_en_changed < SCAN_EN_LEAD_NS) begin
+      $display("SCAN scan_en changed at %0.1f ns, less than %0.1f ns ahead of a clock edge at %0.1f ns",
+               scan_en_changed, SCAN_EN_LEAD_NS, $realtime);
+      scan_en_late = 1'b1;
+    end
 
   // DUT
   logic [CHAINS-1:0] scan_in = '0;
@@ -34,7 +67,7 @@ module scan_shift_tb;
     .spk_ready  (1'b0),
     .tick       (1'b0),
     .done       (),
-    .scan_en    (1'b1),
+    .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
@@ -49,7 +82,7 @@ module scan_shift_tb;
     .spk_neuron (),
     .spk_ready  (1'b0),
     .step_done  (),
-    .scan_en    (1'b1),
+    .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
@@ -71,7 +104,7 @@ module scan_shift_tb;
     initial mismatches[c] = 0;
 
     always @(negedge clk) begin
-      if (!finished[c]) begin
+      if (scan_en && !finished[c]) begin
         if (sent.size() == LENGTHS[c]) begin
           if (scan_out[c] !== (sent.pop_front() ^ INVERTS[c])) begin
             if (mismatches[c] < 5)
@@ -103,7 +136,14 @@ module scan_shift_tb;
     failed = 0;
     for (int c = 0; c < CHAINS; c++)
       failed += mismatches[c] != 0 || !finished[c];
-    if (!(&finished))
+    do
+      @(posedge clk_core) #2.5;
+    while (noc_edge_within($realtime, SCAN_EN_LEAD_NS));
+    drive_scan_en(1'b0);
+    #(20.0);
+    if (scan_en_late)
+      $display("SCAN FAIL: scan_en changed less than %0.1f ns ahead of a clock edge", SCAN_EN_LEAD_NS);
+    else if (!(&finished))
       $display("SCAN FAIL: chains %b did not finish within %0d ns", ~finished, LIMIT_NS);
     else if (failed != 0)
       $display("SCAN FAIL: %0d of %0d chains shifted wrong bits", failed, CHAINS);

@@ -810,6 +810,15 @@ module pawnee_npe_tb;
   configuration_ahead_of_tick_check: assert property (configuration_ahead_of_tick)
     else fail("stimulus gave a tick less than five core cycles after configuration");
 
+  // scan_en stays low in functional operation. The flow times paths from it
+  // over two core cycles, and the only changes that it allows are those of
+  // the scan procedure, with both clocks at the shift period.
+  property scan_enable_low;
+    @(posedge clk_core) scan_en == 1'b0;
+  endproperty
+  scan_enable_low_check: assert property (scan_enable_low)
+    else fail("scan_en high in functional operation");
+
   // RESET DRIVER
   function automatic void core_pin_fell();
     if (rst_noc_n && reset_noc_edges < 0)
