@@ -5,6 +5,16 @@ set_routing_layers -clock M4-M6
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
+# The global router gives the top routing layer no room wherever the layer
+# under it is blocked, so the top's M7 would not cross the partitions, whose
+# views block M1 to M6. The top's port and spine nets then ran 240 um on M3
+# to M5 through the channels. The top routes globally with M8 as well, at no
+# capacity, which leaves M7 open over the partitions. The detailed router
+# keeps to M7.
+if {$top eq "pawnee_npe"} {
+  set_routing_layers -signal M2-M8
+  set_global_routing_layer_adjustment M8 1.0
+}
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -1,15 +1,23 @@
+import os
 import sys
 
 import pya
 
 # Globals from klayout -rd: design, tech_file, lefs, gds_files, in_def, out_file, empty_ok.
 
-# LEF paths in a .lyt count from the DEF's folder, and a wrong one only warns
-# and loses the vias. The LEF list is therefore set here with full paths.
+# LEF paths count from the DEF's folder, and a LEF that isn't found only
+# warns. Its macros then become empty cells of no size, which puts every
+# flipped instance of them a cell height off. The list is made absolute here.
+lef_paths = [os.path.abspath(path) for path in lefs.split()]
+missing = [path for path in lef_paths if not os.path.isfile(path)]
+if missing:
+    print(f"stream: no LEF {', '.join(missing)}")
+    sys.exit(1)
+
 tech = pya.Technology()
 tech.load(tech_file)
 options = tech.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = lef_paths
 
 layout = pya.Layout()
 layout.read(in_def, options)

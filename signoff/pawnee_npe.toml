@@ -240,6 +240,12 @@ sdc = ["constraints/pawnee_npe_func.sdc"]
 name = "shift"
 sdc = ["constraints/pawnee_npe_shift.sdc"]
 
+# Bits 45 to 32 of a packet belong to no field of any packet type.
+[[allow]]
+what = "unread_input"
+names = ["ev_data[32]", "ev_data[33]", "ev_data[34]", "ev_data[35]", "ev_data[36]", "ev_data[37]", "ev_data[38]", "ev_data[39]", "ev_data[40]", "ev_data[41]", "ev_data[42]", "ev_data[43]", "ev_data[44]", "ev_data[45]"]
+reason = "the packet formats of the specification leave ev_data[45:32] unused, and the engine ignores them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
