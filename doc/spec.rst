@@ -617,6 +617,16 @@ and spike pins are on the north edge over the two middle partitions, the
 clocks and resets beside them, tick and done on the west edge at the spine,
 and the scan ports on the south edge.
 
+These outlines are the ones to hold in the limits. The partition's reads
+56.0% utilization on its sign-off run (npe_partition route 4).
+
+============== ================== ============
+level          outline (um)       die_area_um2
+============== ================== ============
+npe_partition  152.604 x 140.4    21,425.6
+pawnee_npe     651.132 x 325.62   212,021.6
+============== ================== ============
+
 Partitions route on M1 to M6 with their supply pins on M6 straps. The top
 routes signals on M1 to M7, joins the partitions from M7 straps and carries
 the supply mesh on M8 and M9.
