@@ -16,7 +16,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech(rcx_rules)
 set spef $level_dir/correlate.spef
 write_spef $spef
-read_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 file delete $spef
 
 # The worst setup endpoints by extracted slack, each against its estimate.

@@ -183,9 +183,12 @@ $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/6_final.v: $$($(1)_DIR)/6_final.odb
 
 # Setup slack of the routed level, extracted, against the estimate saved at
 # global route. The figure is written whatever it is, and the target fails
-# below the specification's share.
+# below the specification's share. The run loads the global-route stage's
+# corners, because the port budgets are referred to the register nearest the
+# mean clock arrival over the loaded corners, and the slow corner alone picks
+# another register, whose clock arrives 14 ps later at SS on route 4.
 $$($(1)_DIR)/reports/correlation_endpoints.txt: $$($(1)_DIR)/5_4_route.odb flow/correlate.tcl
-	$$(call run_stage,correlate,$$($(1)_ENV) CORNERS=slow INPUT=$$($(1)_DIR)/5_4_route.odb \
+	$$(call run_stage,correlate,$$($(1)_ENV) CORNERS="slow fast" INPUT=$$($(1)_DIR)/5_4_route.odb \
 	  ESTIMATE=$$($(1)_DIR)/reports/grt_endpoints.txt ENDPOINTS=$(CORRELATION_ENDPOINTS) \
 	  BOUND_PS=$(CORRELATION_BOUND_PS) $(OPENROAD) -no_init -no_splash -exit flow/correlate.tcl)
 
