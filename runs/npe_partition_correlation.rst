@@ -124,6 +124,222 @@ group spreads by 10 to 12 ps on its own. What is left is the global router's
 route length near the macros, not the RC per micron. The miss stands in
 ``signoff/pending`` as ``rc_correlation``.
 
+Route 4 against its own extraction
+----------------------------------
+
+Before changing anything we took route 4's own databases apart. Its
+global-route checkpoint (``5_2_grt.odb``) was loaded with the flow's
+``rc.tcl`` and estimated again with ``estimate_parasitics -global_routing``,
+which gives back the stage's ``grt_endpoints.txt`` to the last digit when the
+stage's two corners are loaded. The routed database was extracted as the
+correlation run does it. Nets were compared through the global route's
+segments (``write_global_route_segments``), the routed lengths
+(``report_wire_length -detailed_route``) and the two SPEF files, and paths
+stage by stage with ``report_checks``. To tell which nets carry the error, we
+read back SPEF files in which one class of nets had its extracted parasitics
+and every other net its estimate.
+
+The port budgets
+~~~~~~~~~~~~~~~~
+
+The correlation run loaded the slow corner alone, and the global-route stage
+loads slow and fast. The partition's port budgets refer to the register whose
+clock arrival lies nearest the mean over the loaded corners, so the two runs
+timed the ports against different registers
+(``u_slot_bank.accumulator[10]_reg`` with the slow corner alone,
+``u_datapath.g_gate[1].next_pipe[64]_reg`` with both). On the same extraction
+the input delay of ``scan_en`` moved by 14.1 ps::
+
+    slow corner alone     200.00  462.48 v input external delay
+    slow and fast         200.00  448.38 v input external delay
+
+So every endpoint fed from an input port read 14 to 15 ps optimistic in the
+comparison, whatever the parasitics. This was most of the 19 ps on the
+scan-enable and enable pins. The correlation run now loads the global-route
+stage's corners (commit 8274424). On route 4, ``make correlate-npe_partition``
+now reads::
+
+    endpoints 1000
+    within_15_ps 487
+    within_pct 48.7
+    mean_difference_ps -6.9
+    median_difference_ps -3.8
+    p90_abs_difference_ps 31.2
+    max_abs_difference_ps 61.9
+    worst_extracted_ps 14.5
+    worst_global_route_ps 13.4
+
+Against the same run with the slow corner alone:
+
+=================== ========= ========= ========= ========= ==============
+comparison          within 15 mean      median    p90 abs   worst extracted
+=================== ========= ========= ========= ========= ==============
+slow corner alone   280       +1.7 ps   +9.8 ps   34.7 ps   +0.4 ps
+stage's corners     487       -6.9 ps   -3.8 ps   31.2 ps   +14.5 ps
+=================== ========= ========= ========= ========= ==============
+
+The endpoints then split as follows (difference is estimate minus extraction):
+
+========================== ========= ========= ========= =========
+endpoints                  count     mean      spread    within 15
+========================== ========= ========= ========= =========
+slot macros' inputs        399       -24.8 ps  11.5 ps   26
+scan-enable pins           441       +4.8 ps   11.3 ps   350
+clock-gate enable pins     25        +10.7 ps  14.4 ps   23
+register data pins         135       +4.9 ps   15.9 ps   89
+========================== ========= ========= ========= =========
+
+The slot macros' inputs (mostly ``wd_in``) stay 25 ps pessimistic. On
+``wd_in[22]`` of slot 3 the estimate reads 30.3 ps less slack. The clock is
+9.7 ps later at launch and 6.6 ps later at capture, so it nearly cancels. The
+data path is 27.2 ps later, spread over some fifteen weak cells that each
+drive a short net (cap, slew, delay, time)::
+
+    estimate     1.97   71.35   61.29  405.43 ^ _24347_/Y (XOR2xp5_ASAP7_75t_R)
+    extracted    1.80   66.63   59.03  393.06 ^ _24347_/Y (XOR2xp5_ASAP7_75t_R)
+    estimate     1.90   97.37   63.10  608.66 ^ _24359_/Y (AOI22xp33_ASAP7_75t_R)
+    extracted    1.78   92.00   59.55  585.87 ^ _24359_/Y (AOI22xp33_ASAP7_75t_R)
+
+Which nets carry the error
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row gives the estimate with one class of nets put back to its extracted
+parasitics (route 4, stage's corners, 1,000 worst endpoints):
+
+================================= ====== ========= =========== ===========
+nets taken from the extraction    nets   within 15 macro mean  scan spread
+================================= ====== ========= =========== ===========
+none                              0      488       -24.8 ps    11.2 ps
+clock nets                        484    483       -25.0 ps    11.6 ps
+nets on a macro pin               1,652  492       -24.4 ps    11.2 ps
+signal nets under 5 um routed     21,458 830       +2.0 ps     11.2 ps
+signal nets of 5 to 20 um         2,507  521       -24.2 ps    10.8 ps
+signal nets of 20 um and more     2,171  571       -27.3 ps    2.1 ps
+================================= ====== ========= =========== ===========
+
+The macro group's offset lives in the short nets, and the scan-enable group's
+spread in the long ones. The clock tree, the macro pins' own nets and their
+pin access change next to nothing.
+
+Short nets: the pin stubs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route's segments are not longer than the detailed route. The 24%
+of run 1 came from the route guides (201,023 um in route 4), which the
+estimate does not use. The segments that it does use run 2% short of the
+routed wire, on nets of every length:
+
+============== ====== ========== ========== ========= ========= ==========
+routed length  nets   segments   routed     C est.    C extr.   est./extr.
+============== ====== ========== ========== ========= ========= ==========
+under 2 um     16,842 14,179 um  13,838 um  3,328 fF  2,256 fF  1.48
+2 to 5 um      4,756  14,418 um  14,968 um  2,360 fF  2,426 fF  0.97
+5 to 20 um     2,652  24,941 um  25,874 um  3,634 fF  4,249 fF  0.86
+20 um and more 2,370  104,256 um 106,916 um 14,875 fF 17,326 fF 0.86
+============== ====== ========== ========== ========= ========= ==========
+
+The extracted capacitance is 0.16 fF per routed micron in every row, coupling
+included (53% of it). The estimate starts each segment at a gcell centre and
+then adds, for every pin, a wire from the pin to its gcell centre on the layer
+above the pin (M2 for the cells, through a V1). On a two-pin net of 0.45 um
+routed, the 0.57 um segment is joined by two such stubs of 0.32 and 0.30 um::
+
+    *D_NET _09959_ 0.148453
+    2 _09959_:2 _09959_:3 0.0289869     (M2 segment, 0.57 um)
+    4 _29680_:B _09959_:2 0.0332699     (stub, V1 and 0.32 um of M2)
+    5 _29679_:Y _09959_:3 0.0323037     (stub, V1 and 0.30 um of M2)
+
+Over the partition the stubs come to 28,479 um (0.32 um a pin) and 3,574 fF,
+15% of the estimated wire capacitance and 47% of it on nets under 2 um. A
+least squares fit of each net's extracted capacitance on its segment length
+by layer and its stub length gives 0.162, 0.171, 0.160, 0.154 and 0.157 fF/um
+on M2 to M6 and 0.026 fF/um on the stubs, so the stub wire is not in the
+layout. The layer scales were pulled down to 0.68 to 0.85 of the platform to
+pay for the stubs, which leaves the long nets 14% short.
+
+Long nets: the scan-enable tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan-enable pins hang off a buffer tree whose nets carry 36 to 86 fF and
+10 to 40 ps of wire delay to a sink. Their total capacitance agrees within 6%,
+but the wire delay to a given sink differs by up to 10 ps either way, because
+the detailed route joins the sinks in another order than the global route's
+Steiner tree (slew, wire delay, time)::
+
+    estimate   117.43   26.86  842.76 v place4289/A (BUFx10_ASAP7_75t_L)
+    extracted  136.93   35.80  844.75 v place4289/A (BUFx10_ASAP7_75t_L)
+    estimate   117.97   22.32  939.66 v u_datapath.input_i_pipe[9]_reg/SE
+    extracted  135.53   32.48  950.20 v u_datapath.input_i_pipe[9]_reg/SE
+    estimate   138.44   15.78  984.60 v u_datapath.ge_next_pipe[4]_reg/SE
+    extracted  133.17   10.12  975.69 v u_datapath.ge_next_pipe[4]_reg/SE
+
+Over the 19,201 sinks of the nets of 20 um and more the Elmore wire delay
+agrees on average (3.46 ps against 3.51 ps), but for sinks beyond 20 ps the
+estimate is 19% low with 8.4 ps of spread. No RC per micron moves one sink of
+a net and not its neighbour.
+
+What else was checked
+~~~~~~~~~~~~~~~~~~~~~
+
+- Tile size. The gcells are 0.57 um. ``global_route`` builds this grid itself
+  and replaces one written into the database beforehand (a 0.285 um grid was
+  tried, on the checkpoint and on the tree database), and this OpenROAD build
+  has no setting for it.
+- Layer assignment. The segments by layer against the routed wire are M2
+  38,676 against 33,984 um, M3 54,063 against 56,313, M4 23,068 against
+  29,159, M5 14,084 against 14,265 and M6 27,903 against 27,874 um.
+- Via resistance. The detailed route has 247,477 vias against the global
+  route's 147,216. Via resistance 1.7 times the platform's moves the scan-enable
+  group by 8.6 ps and leaves its spread alone.
+
+Projections on route 4's checkpoint
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row re-estimates route 4's checkpoint and compares it with route 4's
+extraction by the correlation run's rule, at the stage's corners. The last
+column shifts each of the four endpoint groups by its own mean first, which no
+layer RC can do, and so bounds what any scale could reach.
+
+=================================== ========= ========= ========== ========== ==========
+estimate                            within 15 mean      macro mean scan mean  groups centred
+=================================== ========= ========= ========== ========== ==========
+platform layer RC                   210       -42.3 ps  -73.3 ps   -13.7 ps   831
+first scales                        453       -16.7 ps  -42.8 ps   +5.6 ps    813
+second scales (the flow's)          487       -6.9 ps   -24.8 ps   +4.8 ps    832
+second scales, via R x 1.7          456       -12.0 ps  -27.5 ps   -3.8 ps    840
+fitted C                            142       -39.2 ps  -63.7 ps   -18.7 ps   824
+fitted C, stub C taken out          585       -6.2 ps   -16.4 ps   -0.9 ps    850
+fitted C and R, stub C taken out    587       +1.0 ps   -14.0 ps   +12.6 ps   869
+=================================== ========= ========= ========== ========== ==========
+
+The stub capacitance was taken out of the estimate's own SPEF
+(``estimate_parasitics -spef_file``), which the stage can't do with layer RC
+alone. Note that this SPEF leaves out the pin side of each stub, which was put
+back for every other row read from a file. With the long nets as extracted the
+centred bound is 952, so the scan-enable tree's wire delays are what stops the
+estimate short of 900.
+
+Outcome
+~~~~~~~
+
+No change that the data supports reaches 900 of 1,000. The best figure on the
+stage's own estimate is 487 (route 4, correlation run at the stage's corners),
+and the best projection 587 with a stub-free estimate that the flow's layer RC
+can't form. The cause of the miss is in two parts:
+
+- The estimate adds a pin-to-gcell stub of 0.32 um a pin, which the layout
+  does not have, and the short nets of the slot banks' accumulate paths read
+  25 ps slow through it.
+- The long nets of the scan-enable tree reach their sinks in another order
+  than the global route, which spreads those endpoints by 11 ps.
+
+The flow keeps the second scales, and route 4 stays the sign-off database,
+since nothing in the partition changed. The only flow change is the
+correlation run's corners. Shorter nets in the scan-enable tree would cut its
+wire delays and their spread, but they change the netlist and can't be judged
+on route 4's checkpoint, so they were not tried. No flow stage was rerun for
+this section, and the figures above are re-estimates on route 4's netlist.
+
 Stage margins
 -------------
 
@@ -151,13 +367,15 @@ checkpoint      margin WNS in run 4 run 4 loss, p90     run 4 loss, mean
 =============== ====== ============ =================== ====================
 placement       20     +38.1        +26.0               -2.2
 clock tree      30     +30.9        +28.4               +10.5
-global route    10     +13.4        +28.4               +1.7
+global route    10     +13.4        +20.6               -6.9
 =============== ====== ============ =================== ====================
 
-The losses of run 4 are its own, from its checkpoint files. Its global-route
-loss is above the margin at the 90th percentile, on the optimistic enable pins,
-whose extracted slack is still positive (+7.8 ps at sign-off). A flow that
-keeps these scales needs a global-route margin of 30 ps, or its old scales.
+The losses of run 4 are its own, from its checkpoint files, and the
+global-route row compares at the stage's corners (+28.4 and +1.7 ps with the
+slow corner alone). Its global-route loss is above the margin at the 90th
+percentile, on the scan-enable tree, whose extracted slack is still positive
+(+7.8 ps at sign-off). A flow that keeps these scales needs a global-route
+margin of 20 ps.
 Hold is repaired at FF to a margin of 15 ps, at the tree and at global route.
 Run 1, repaired to 5 ps, read +2.4 ps at global route, -4.1 ps extracted in the
 final stage and -8.0 ps in sign-off's timing (``hold/func/FF``, 18 endpoints,

@@ -34,7 +34,7 @@ Targets and results
 | top cells | about 14,000 | 7,485 synthesized, 8,365 placed | pawnee_npe place 2 |
 | floorplan, pins, macro orientation, scan chains, routing layers | as specified | all met | make check-targets |
 | static IR drop | 3% a rail (partition 1%, top 2%) | partition 0.36% at 31.5 mW; top not measured by sign-off | npe_partition route 4 |
-| RC correlation | 15 ps for 90% of 1,000 endpoints | 28% (280 of 1,000) on the sign-off run | runs/npe_partition_correlation.rst |
+| RC correlation | 15 ps for 90% of 1,000 endpoints | 48.7% (487 of 1,000) on the sign-off run, timed at the global-route stage's corners | runs/npe_partition_correlation.rst |
 
 Figures from placement use ideal clocks, and the top's rest on the
 partition's views, so they are estimates. The SRAM macros have a single typical timing
