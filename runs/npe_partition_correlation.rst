@@ -289,8 +289,9 @@ What else was checked
   38,676 against 33,984 um, M3 54,063 against 56,313, M4 23,068 against
   29,159, M5 14,084 against 14,265 and M6 27,903 against 27,874 um.
 - Via resistance. The detailed route has 247,477 vias against the global
-  route's 147,216. Via resistance 1.7 times the platform's moves the scan-enable
-  group by 8.6 ps and leaves its spread alone.
+  route's 147,216. Via resistance raised by that ratio (1.7 times the
+  platform's) moves the scan-enable group by 8.6 ps and leaves its spread
+  alone.
 
 Projections on route 4's checkpoint
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +299,9 @@ Projections on route 4's checkpoint
 Each row re-estimates route 4's checkpoint and compares it with route 4's
 extraction by the correlation run's rule, at the stage's corners. The last
 column shifts each of the four endpoint groups by its own mean first, which no
-layer RC can do, and so bounds what any scale could reach.
+layer RC can do, and so bounds what any scale could reach. Fitted C is the fit
+above. Fitted R comes from the same kind of fit on each net's extracted
+resistance, 0.0387, 0.0354, 0.0189, 0.0155 and 0.0095 kOhm/um on M2 to M6.
 
 =================================== ========= ========= ========== ========== ==========
 estimate                            within 15 mean      macro mean scan mean  groups centred
@@ -314,10 +317,10 @@ fitted C and R, stub C taken out    587       +1.0 ps   -14.0 ps   +12.6 ps   86
 
 The stub capacitance was taken out of the estimate's own SPEF
 (``estimate_parasitics -spef_file``), which the stage can't do with layer RC
-alone. Note that this SPEF leaves out the pin side of each stub, which was put
-back for every other row read from a file. With the long nets as extracted the
-centred bound is 952, so the scan-enable tree's wire delays are what stops the
-estimate short of 900.
+alone. Note that this SPEF leaves out the pin side of each stub's capacitance,
+which was put back in the mixed files of the table above. With the long nets
+as extracted the centred bound is 952, so the scan-enable tree's wire delays
+are what stops the estimate short of 900.
 
 Outcome
 ~~~~~~~
