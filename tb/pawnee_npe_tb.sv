@@ -1729,6 +1729,219 @@ module pawnee_npe_tb;
       run_steps(1);
     end
     run_steps(3);
+
+    datapath_edges();
+  endtask
+
+  // DATAPATH EDGES
+  // Every neuron is set so that the model's V' is exactly theta, a spike, or
+  // theta - 1, none, so an error of one code anywhere in the update shows in
+  // its spike. One state field is searched to place it there, with the
+  // others random. The steps drive each current term to both clamps, the
+  // gates near full scale with odd and even decay factors, and u at the
+  // table's k and at a random k. State rows and constants are broadcast, so
+  // all eight partitions run the same neurons.
+  localparam int FIELD_V = 0;
+  localparam int FIELD_GE = 4;
+  localparam int FIELD_GI = 5;
+  localparam int EDGE_STEPS = 8;
+
+  logic [127:0] edge_rows [NEURONS];
+
+  typedef struct {
+    constants_t values;
+    int         field;     // state field searched
+    int         ge_low;    // ranges of the random gE and gI
+    int         ge_high;
+    int         gi_low;
+    int         gi_high;
+    bit         gates;     // gates and table rows near full scale
+  } edge_plan_t;
+
+  function automatic edge_plan_t edge_plan(int step);
+    edge_plan_t plan;
+    constants_t c;
+    c = '0;
+    plan.field = FIELD_GI;
+    plan.ge_low = 0;
+    plan.ge_high = 0;
+    plan.gi_low = 0;
+    plan.gi_high = 0;
+    plan.gates = 0;
+    c[C_THETA] = 16'(random_between('h4000, 'hC000));
+    c[C_DE] = 16'hFFFF;
+    c[C_DI] = 16'hFFFF;
+    c[C_KEE] = 16'h1000;
+    c[C_KEI] = 16'h1000;
+    case (step)
+      0, 1: begin
+        // IE at one clamp, IL at the other, gI' adds to V' one for one
+        c[C_GL] = 16'hFFFF;
+        c[C_KEL] = step == 0 ? 16'h7FFF : 16'h8000;
+        c[C_KEE] = step == 0 ? 16'h8000 : 16'h7FFF;
+        plan.ge_low = 'h2000;
+        plan.ge_high = 'hFFFF;
+      end
+      2, 3: begin
+        // II at one clamp, IL at the other, gE' searched
+        c[C_GL] = 16'hFFFF;
+        c[C_KEL] = step == 2 ? 16'h7FFF : 16'h8000;
+        c[C_KEI] = step == 2 ? 16'h8000 : 16'h7FFF;
+        plan.field = FIELD_GE;
+        plan.gi_low = 'h2000;
+        plan.gi_high = 'hFFFF;
+      end
+      4, 5: begin
+        // P and Q at opposite clamps, so INa and IK follow m'^3 h' and n'^4
+        c[C_GNA] = 16'hFFFF;
+        c[C_GK] = 16'hFFFF;
+        c[C_KENA] = step == 4 ? 16'h7FFF : 16'h8000;
+        c[C_KEK] = step == 4 ? 16'h8000 : 16'h7FFF;
+        c[C_KEE] = 16'h0000;
+        plan.gates = 1;
+      end
+      6: begin
+        // u at the table's k: IL is kEL - u exactly, and V is searched
+        c[C_K] = hh_constants[C_K];
+        c[C_GL] = 16'h1000;
+        c[C_KEE] = 16'h7FFF;
+        c[C_KEI] = 16'h8000;
+        c[C_THETA] = 16'(random_between('h6000, 'hA000));
+        plan.field = FIELD_V;
+        plan.ge_high = 2047;
+        plan.gi_high = 2047;
+      end
+      default: begin
+        // u at a random k, and random decay factors
+        c[C_K] = 16'(random_word());
+        c[C_GL] = 16'h0800;
+        c[C_KEE] = 16'h7FFF;
+        c[C_KEI] = 16'h8000;
+        c[C_DE] = 16'(random_word());
+        c[C_DI] = 16'(random_word());
+        c[C_THETA] = 16'(random_between('h6000, 'hA000));
+        plan.field = FIELD_V;
+        plan.ge_high = 1023;
+        plan.gi_high = 1023;
+      end
+    endcase
+    plan.values = c;
+    return plan;
+  endfunction
+
+  function automatic int edge_voltage(logic [127:0] state, constants_t values);
+    logic [127:0] next;
+    bit spike;
+    neuron_update(state, 32'h0, edge_rows[state[15:8]], values, next, spike);
+    return int'(next[15:0]);
+  endfunction
+
+  // A gate value near zero or near full scale, or anywhere
+  function automatic int edge_gate(int style);
+    case (style)
+      0: return random_below(2048);
+      1: return 65535 - random_below(2048);
+      default: return random_below(65536);
+    endcase
+  endfunction
+
+  function automatic logic [127:0] edge_row();
+    int m_inf;
+    int h_inf;
+    int n_inf;
+    m_inf = edge_gate(1);
+    h_inf = edge_gate(random_below(3));
+    n_inf = edge_gate(random_below(3));
+    return {32'h0, 16'(random_word()), 16'(random_word()), 16'(random_word()),
+            16'(n_inf), 16'(h_inf), 16'(m_inf)};
+  endfunction
+
+  // Smallest value of the field that brings V' to the target, if V' is
+  // exactly the target there and V is below theta. The search takes V' to
+  // rise with the field, which the plans keep by giving the searched term a
+  // positive drive. A neuron that misses is drawn again.
+  function automatic bit place_on_edge(inout logic [127:0] state, input int field,
+                                       input constants_t values, input bit spike);
+    int target;
+    int low;
+    int high;
+    target = int'(values[C_THETA]) - (spike ? 0 : 1);
+    low = 0;
+    high = field == FIELD_V ? int'(values[C_THETA]) - 1 : 65535;
+    state[16*field +: 16] = 16'(high);
+    if (edge_voltage(state, values) < target)
+      return 0;
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      state[16*field +: 16] = 16'(middle);
+      if (edge_voltage(state, values) >= target)
+        high = middle;
+      else
+        low = middle + 1;
+    end
+    state[16*field +: 16] = 16'(low);
+    return edge_voltage(state, values) == target && state[15:0] < values[C_THETA];
+  endfunction
+
+  // With gates, m starts near full scale and h and n mostly on the far side
+  // of their steady states, so their decay products are large.
+  function automatic logic [127:0] edge_base(edge_plan_t plan);
+    int v;
+    int gates [3];
+    logic [127:0] row;
+    v = random_below(65536);
+    row = edge_rows[v / 256];
+    foreach (gates[i])
+      gates[i] = random_below(65536);
+    if (plan.gates) begin
+      gates[0] = edge_gate(1);
+      for (int i = 1; i < 3; i++)
+        if (chance(80))
+          gates[i] = edge_gate(row[16*i +: 16] < 16'h8000 ? 1 : 0);
+    end
+    return {32'h0, 16'(random_between(plan.gi_low, plan.gi_high)),
+            16'(random_between(plan.ge_low, plan.ge_high)),
+            16'(gates[2]), 16'(gates[1]), 16'(gates[0]), 16'(v)};
+  endfunction
+
+  task automatic datapath_edges();
+    logic [127:0] states [NEURONS];
+    for (int row = 0; row < NEURONS; row++) begin
+      edge_rows[row] = edge_row();
+      write_row(0, 1, 1, row, edge_rows[row], chance(30));
+    end
+
+    for (int step = 0; step < EDGE_STEPS; step++) begin
+      edge_plan_t plan;
+      int placed;
+      plan = edge_plan(step);
+      placed = 0;
+      for (int n = 0; n < NEURONS; n++) begin
+        bit found;
+        found = 0;
+        for (int attempt = 0; attempt < 20 && !found; attempt++) begin
+          states[n] = edge_base(plan);
+          found = place_on_edge(states[n], plan.field, plan.values, n % 2 == 0);
+        end
+        // one that never lands is parked above theta
+        if (found)
+          placed++;
+        else
+          states[n] = state_word('hFFFF);
+      end
+      if (placed < NEURONS * 9 / 10)
+        fail($sformatf("datapath edge step %0d placed only %0d of %0d neurons on theta", step,
+                       placed, NEURONS));
+
+      write_constants(0, 1, plan.values);
+      for (int n = 0; n < NEURONS; n++)
+        write_row(0, 1, 2, n, states[n], chance(30));
+      wait_port_idle();
+      run_steps(1);
+      $display("datapath edge step %0d: %0d neurons on theta, %0d spike words", step, placed,
+               last_step_spikes);
+    end
   endtask
 
   // BACKLOG: TICKS WHILE ONE PARTITION IS SATURATED
