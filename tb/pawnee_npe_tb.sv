@@ -1734,13 +1734,11 @@ module pawnee_npe_tb;
   endtask
 
   // DATAPATH EDGES
-  // Every neuron is set so that the model's V' is exactly theta, a spike, or
-  // theta - 1, none, so an error of one code anywhere in the update shows in
-  // its spike. One state field is searched to place it there, with the
-  // others random. The steps drive each current term to both clamps, the
-  // gates near full scale with odd and even decay factors, and u at the
-  // table's k and at a random k. State rows and constants are broadcast, so
-  // all eight partitions run the same neurons.
+  // Each neuron is placed with the model so that V' is exactly theta (a
+  // spike) or theta - 1 (none), and an error of one code in the update then
+  // changes its spike. The steps take every current term to both clamps, the
+  // gates near full scale, and u through two values of k. Rows and constants
+  // are broadcast, so all eight partitions run the same neurons.
   localparam int FIELD_V = 0;
   localparam int FIELD_GE = 4;
   localparam int FIELD_GI = 5;
