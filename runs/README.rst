@@ -22,6 +22,8 @@ npe_partition route 5        940d7d8* GDS, sign-off +39.4    0.0      -0.7    0 
 pawnee_npe place 1           9b51dd1  placement     +14.5    0.0      n/a     n/a      n/a   n/a
 pawnee_npe place 2           d90cc3e  placement     +22.9    0.0      n/a     n/a      n/a   1,465
 pawnee_npe grt 1             a511abe  global route  +11.0    0.0      +15.0   0        n/a   n/a
+pawnee_npe route 1           026214c  GDS, sign-off +23.3    0.0      +8.4    0        n/a   1,830.3
+pawnee_npe grt 2             27c8cc5  global route  +55.8    0.0      +14.8   0        n/a   1,826.6
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -51,6 +53,10 @@ Notes on the rows:
   endpoint. Its sign-off was stopped there, before the DRC deck. The flow
   keeps the second scales, and the sign-off database is route 4, rebuilt
   (npe_partition_route_2.rst).
+- pawnee_npe route 1 is the top's first sign-off run. Its DRC count is left
+  out, because the GDS put the north row of partitions on the south row, and
+  the run failed slew at the port buffers by 329 ps; global route 2 moves the
+  port nets onto M7 over the partitions (pawnee_npe_route_1.rst).
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,
