@@ -708,14 +708,16 @@ The specification does not state these, and the models take them as follows:
   the command queue, so events behind it wait too, like configuration.
 - The slot pipeline counts as busy in the cycle of its last write. The sweep
   starts in an odd cycle after the pipeline is empty, so its first read falls
-  in an even cycle.
+  in an even cycle. The RTL starts the sweep in either phase, so the model
+  checks one of the two starts that the RTL can take.
 - The sweep clears a slot word in the odd cycle after it reads it, and
   ``step_done`` follows the last clear.
 - Held configuration is applied one entry a cycle whenever there is no sweep
   and no clear, also while a step command waits. If it were applied only with
   no step waiting, the step and the buffer would wait for each other.
 - The core reset clears every register of the slot pipeline, including the
-  last-written word used by the forward. The phase bit is not reset.
+  last-written word used by the forward. The model does not reset the phase
+  bit, so it covers both phases after a reset. The RTL resets it to even.
 
 Results
 ~~~~~~~
