@@ -101,3 +101,23 @@ What the run left
   database. The partition was not timed inside the top here.
 
 .. image:: img/npe_partition_final.png
+
+Sign-off with the bench's datapath edge steps
+---------------------------------------------
+
+The same database, judged again after the corners run of the bench gained its
+datapath edge steps (bench_mutants.rst), gives SIGNOFF PASS with 27 checks
+passed and 7 not applicable (``signoff run signoff/npe_partition.toml -j 4
+--record`` on dba8a8e)::
+
+    PASS  mutants      2 of 2 items passed, 969 s
+    PASS  drc          3 of 3 items passed, 820 s
+    SIGNOFF PASS npe_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure that it records in runs/signoff.csv is the same as before, setup
++7.8 ps at SS and hold +6.0 ps at FF among them. The project's own checks on
+the final netlist and database passed too: four scan chains of 811 and 812
+flops shift clean, SLVT 12.3% of 25,859 cells, utilization 56.0%, and the
+four-state run reads all 27 control outputs known in 2,585 samples. The RC
+correlation still misses (487 of 1,000), so the partition meets one of the
+two flow requirements.
