@@ -39,9 +39,13 @@ proc reroute_after {script} {
 set_placement_padding -global -left 0 -right 0
 # Slew keeps 35% in hand. One AOI22xp33 drives a 28 um net through a slot
 # macros' pin channel, whose routed wire came out 45% above the estimate
-# (351 ps of slew extracted, 215 ps estimated, against a limit of 320).
+# (351 ps of slew extracted, 215 ps estimated, against a limit of 320). The
+# top keeps 50%, since its 140 um spine buses extracted up to 1.65 times the
+# estimated slew (an INVx2 into a partition's ev_data[12]: 321 ps against
+# 194 ps).
+set slew_margin [expr {$top eq "pawnee_npe" ? 50 : 35}]
 reroute_after {
-  repair_design -slew_margin 35 -cap_margin 15 -verbose
+  repair_design -slew_margin $slew_margin -cap_margin 15 -verbose
 }
 set margins [list -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)]
 reroute_after {

@@ -36,12 +36,14 @@ foreach inst [$block getInsts] {
 # NORTH EDGE
 # Event pins over the west middle partition, spike pins over the east one,
 # and the clocks and resets between them over the central channel. Their
-# wires drop to the spine on M7.
+# wires drop to the spine on M7. The stream pins keep 8 um from the
+# partitions' sides, because a pin 4 um from the central channel was routed
+# down it on M3 (35 ohm a micron) and broke the slew limit.
 set event_pins {ev_valid ev_data[*] ev_ready}
 set spike_pins {spk_valid spk_data[*] spk_ready}
 set clock_pins {clk_core clk_noc rst_core_n rst_noc_n}
-set_io_pin_constraint -pin_names $event_pins -region "top:[expr {$event_left + 2}]-[expr {$event_right - 2}]"
-set_io_pin_constraint -pin_names $spike_pins -region "top:[expr {$spike_left + 2}]-[expr {$spike_right - 2}]"
+set_io_pin_constraint -pin_names $event_pins -region "top:[expr {$event_left + 8}]-[expr {$event_right - 8}]"
+set_io_pin_constraint -pin_names $spike_pins -region "top:[expr {$spike_left + 8}]-[expr {$spike_right - 8}]"
 set_io_pin_constraint -pin_names $clock_pins -region "top:[expr {$event_right + 1}]-[expr {$spike_left - 1}]"
 
 # WEST EDGE

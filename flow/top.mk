@@ -27,7 +27,7 @@ ABSTRACT_ENV = TECH_SETUP=$(TECH_SETUP) TOP=npe_partition LEVEL_DIR=$(ABSTRACT_D
   PARTITION_DB=$(PARTITION_DB) PARTITION_SDC=$(PARTITION_SDC)
 
 .PHONY: abstract synth-pawnee_npe floorplan-pawnee_npe pdn-pawnee_npe place-pawnee_npe early-pawnee_npe \
-  cts-pawnee_npe grt-pawnee_npe fill-pawnee_npe route-pawnee_npe final-pawnee_npe ir-pawnee_npe
+  cts-pawnee_npe grt-pawnee_npe fill-pawnee_npe route-pawnee_npe eco-pawnee_npe final-pawnee_npe ir-pawnee_npe
 abstract: $(PARTITION_VIEWS)
 
 $(ABSTRACT_DIR)/abstract.stamp: $(TECH_SETUP) FORCE
@@ -58,6 +58,7 @@ cts-pawnee_npe: $(TOP_DIR)/5_1_cts.odb
 grt-pawnee_npe: $(TOP_DIR)/5_2_grt.odb
 fill-pawnee_npe: $(TOP_DIR)/5_3_fill.odb
 route-pawnee_npe: $(TOP_DIR)/5_4_route.odb
+eco-pawnee_npe: $(TOP_DIR)/5_5_eco.odb
 final-pawnee_npe: $(TOP_DIR)/6_final.odb
 ir-pawnee_npe: $(TOP_DIR)/reports/ir_summary.txt
 
@@ -134,12 +135,25 @@ $(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/5_4_route.stamp
 	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) -no_init -no_splash -exit flow/detail_route.tcl)
 	@cat $(TOP_DIR)/reports/route_summary.txt
 
+# The last slew misses, judged on extracted parasitics, are repaired on the
+# routed database and the touched nets routed again.
+$(TOP_DIR)/5_5_eco.stamp: $(TOP_DIR)/5_4_route.odb FORCE
+	$(call write_stamp,$< $(TOP_OPENROAD_INPUTS) flow/extract.tcl flow/eco.tcl,$(ROUTE_ITERATIONS) $(TOP_GRT_ADJUSTMENTS))
+
+$(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_5_eco.stamp
+	$(call run_stage,5_5_extract,$(TOP_ENV) CORNERS=slow INPUT=$(TOP_DIR)/5_4_route.odb SPEF=$(TOP_DIR)/5_4_route.spef \
+	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl)
+	$(call run_stage,5_5_eco,$(TOP_ENV) CORNERS="slow typical fast" INPUT=$(TOP_DIR)/5_4_route.odb OUTPUT=$@ \
+	  SPEF=$(TOP_DIR)/5_4_route.spef ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	@cat $(TOP_DIR)/reports/eco_summary.txt
+
 # The GDS merges the partition's own layout into its eight instances.
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_4_route.odb $(PARTITION_GDS) FORCE
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_5_eco.odb $(PARTITION_GDS) FORCE
 	$(call write_stamp,$< $(PARTITION_GDS) $(TOP_OPENROAD_INPUTS) flow/final.tcl flow/checks.tcl flow/stream.py,)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp
-	$(call run_stage,6_final,$(TOP_ENV) CORNERS="slow typical fast" INPUT=$(TOP_DIR)/5_4_route.odb OUTPUT=$@ \
+	$(call run_stage,6_final,$(TOP_ENV) CORNERS="slow typical fast" INPUT=$(TOP_DIR)/5_5_eco.odb OUTPUT=$@ \
 	  KLAYOUT=$(KLAYOUT) $(OPENROAD) -no_init -no_splash -exit flow/final.tcl)
 
 $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
