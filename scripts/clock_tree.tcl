@@ -20,7 +20,9 @@ set work build/checks/clock_tree
 if {[info exists ::env(TREE_DIR)]} {
   set work $::env(TREE_DIR)
 }
-set corners {slow fast}
+set corners {slow typical fast}
+# Sign-off names its extractions by corner.
+set spef_names {slow SS typical TT fast FF}
 set modes {func shift}
 set session_seconds 1800
 
@@ -33,7 +35,7 @@ if {![info exists ::env(TREE_LEVEL)]} {
     set out [dict get $outs $level]
     lappend needed $out/layout/final.odb
     foreach corner $corners {
-      lappend needed $out/parasitics/$corner.spef
+      lappend needed $out/parasitics/[dict get $spef_names $corner].spef
     }
     foreach mode $modes {
       lappend needed $sdc_dir/${level}_$mode.sdc
@@ -110,7 +112,7 @@ if {$level eq "pawnee_npe"} {
   read_liberty build/abstract/npe_partition_$corner.lib
 }
 read_db $out/layout/final.odb
-read_spef $out/parasitics/$corner.spef
+read_spef $out/parasitics/[dict get $spef_names $corner].spef
 
 # CONSTRAINTS
 # Each set_max_transition -clock_path is recorded as the SDC is read.

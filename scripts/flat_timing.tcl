@@ -9,12 +9,13 @@ foreach {name variable} {PARTITION_OUT partition_out TOP_OUT top_out FLAT_DIR wo
     set $variable $::env($name)
   }
 }
-set corners {slow fast}
+set corners {slow typical fast}
 set modes {func shift}
 set session_seconds 3600
 
+# Sign-off names its extractions by corner: SS, TT and FF.
 proc spef_of {out corner} {
-  return $out/parasitics/$corner.spef
+  return $out/parasitics/[dict get {slow SS typical TT fast FF} $corner].spef
 }
 
 # DRIVER
