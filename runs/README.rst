@@ -24,6 +24,7 @@ pawnee_npe place 2           d90cc3e  placement     +22.9    0.0      n/a     n/
 pawnee_npe grt 1             a511abe  global route  +11.0    0.0      +15.0   0        n/a   n/a
 pawnee_npe route 1           026214c  GDS, sign-off +23.3    0.0      +8.4    0        n/a   1,830.3
 pawnee_npe grt 2             27c8cc5  global route  +55.8    0.0      +14.8   0        n/a   1,826.6
+pawnee_npe route 2           27c8cc5  GDS, sign-off +40.5    0.0      +9.1    0        1     1,826.6
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -57,6 +58,10 @@ Notes on the rows:
   out, because the GDS put the north row of partitions on the south row, and
   the run failed slew at the port buffers by 329 ps; global route 2 moves the
   port nets onto M7 over the partitions (pawnee_npe_route_1.rst).
+- pawnee_npe route 2 failed sign-off on two slew pins and one DRC rule
+  (M9.W.5, the 4.8 um M9 straps), and the project's flat timing read
+  -26.1 ps at SS on clock-gate enables inside two partitions
+  (pawnee_npe_route_2.rst).
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,
