@@ -32,7 +32,8 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Only what sign-off would fail is repaired, to keep the change small.
+repair_design -slew_margin 0 -cap_margin 0 -verbose
 
 # New cells keep two sites from their neighbours. Abutted, one of them took
 # the last access point of a flop's scan-enable pin (DRT-1231).

@@ -72,3 +72,13 @@ npe_partition place 3 and pawnee_npe place 2 with ``make check-targets``, which
 met all of them. On a copy of the partition with one slot macro turned R180,
 ``spk_ready`` moved to the south edge and one scan input cut, the same script
 reported all three faults and exited 1.
+
+RTL freeze
+----------
+
+The RTL is frozen at d60472b, the last commit that changed ``rtl/``. The
+partition's sign-off run and the top's routed runs of this table after it
+were made on that RTL, and none of their reports asked for an RTL change.
+From here an RTL change needs a reason from a report, a review or a failing
+test.
+

@@ -12,29 +12,35 @@ spikes into a 32-bit stream back to the network. It is built on ASAP7 at
 
 <img src="runs/img/pawnee_npe_place.png" width="480" alt="placed top level: eight partitions on a central spine">
 
-The engine is **not signed off**. Both levels are placed at full size. The
-partition is routed to GDS, and its sign-off run (route 4) ends SIGNOFF OPEN
-with 26 checks passed and only its mutant bar open. The top has its clock tree and
-global route; its detailed route and sign-off are the next work. Every open
-item is listed in `signoff/pending`.
+The engine is **not signed off**. The partition signs off: its sign-off run
+(route 4) gives SIGNOFF PASS with 27 checks passed. The top is routed to GDS
+on the partition's views and fails sign-off on the items in `signoff/pending`,
+and the project's flat timing of both levels misses setup by 26 ps at SS. The
+RC correlation of the partition misses too (49% of the endpoints within 15 ps,
+against 90%). Every open item is listed in `signoff/pending` with its figure.
+
+RTL freeze is declared at d60472b: the RTL has not changed since, and a
+change needs a reason from a report, a review or a failing test.
 
 Targets and results
 -------------------
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz | partition sign-off run: setup +7.8 ps at SS, hold +6.0 ps at FF; top +11.0 ps at global route | npe_partition route 4, pawnee_npe grt 1 |
-| NoC clock | 800 MHz | top clk_noc +26.7 ps at placement | pawnee_npe place 2 |
+| core clock, SS 0.63 V 100 C | 1.0 GHz | partition: setup +7.8 ps at SS, hold +6.0 ps at FF; top on views: setup +40.5 ps at SS, hold +9.1 ps at FF; flat: setup -26.1 ps at SS | npe_partition route 4, pawnee_npe route 2, make signoff-flat-timing |
+| NoC clock | 800 MHz | met in the top's sign-off timing (clk_noc paths inside the +40.5 ps above) | pawnee_npe route 2 |
 | tick to done | 550 core cycles | 548 | bench workload, signoff --only bench |
 | one partition's event rate | 2.01 core cycles an event | 1.987 | bench workload |
 | event lead over a tick | 14 core cycles | 3 | bench workload |
-| partition utilization | 56% | 56.0% routed | npe_partition route 4 |
-| SLVT share | at most 32% a level | partition 12.4% routed (route 3), top 1.2% placed | scripts/vt_mix.tcl |
-| partition cells | about 27,000 | 21,514 synthesized, 25,771 routed (without taps and fill) | npe_partition route 3 |
-| top cells | about 14,000 | 7,485 synthesized, 8,365 placed | pawnee_npe place 2 |
+| partition utilization | 56% | 56.0% | npe_partition route 4, scripts/utilization.tcl |
+| SLVT share | at most 32% a level | partition 12.3%, top 1.3% | scripts/vt_mix.tcl on routes 4 and 2 |
+| partition cells | about 27,000 | 21,514 synthesized, 25,859 routed | npe_partition route 4 |
+| top cells | about 14,000 | 7,504 synthesized, 11,097 routed (with hold and tree buffers) | pawnee_npe route 2 |
 | floorplan, pins, macro orientation, scan chains, routing layers | as specified | all met | make check-targets |
-| static IR drop | 3% a rail (partition 1%, top 2%) | partition 0.36% at 31.5 mW; top not measured by sign-off | npe_partition route 4 |
-| RC correlation | 15 ps for 90% of 1,000 endpoints | 48.7% (487 of 1,000) on the sign-off run, timed at the global-route stage's corners | runs/npe_partition_correlation.rst |
+| static IR drop | 3% a rail (partition 1%, top 2%) | partition 0.36%, top 1.02%, sum 1.38% (VDD) | sign-off ir, scripts/ir_total.py |
+| scan | full scan, chains by clock domain | 4 chains in the partition and 6 at the top shift clean on the final netlists | scripts/scan_shift.sh |
+| RC correlation | 15 ps for 90% of 1,000 endpoints | 48.7% (487 of 1,000) | runs/npe_partition_correlation.rst |
+| outline | 56% utilization | partition 152.604 x 140.4 um (21,425.6 um2), die 651.132 x 325.62 um (212,021.6 um2) | npe_partition route 4 |
 
 Figures from placement use ideal clocks, and the top's rest on the
 partition's views, so they are estimates. The SRAM macros have a single typical timing
@@ -55,6 +61,7 @@ Icarus Verilog, Python 3, the ASAP7 platform of OpenROAD-flow-scripts under
 | `make bench` | every run of the top-level testbench |
 | `make place-npe_partition`, `make place-pawnee_npe` | a level through placement |
 | `make check-targets` | floorplan and scan targets of the placed levels |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (scan shift, four-state, SLVT, utilization, flat timing, IR sum, clock tree); hours |
 | `make model` | Murphi model check of the slot pipeline |
 
 The test command is `make ci`.
