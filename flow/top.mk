@@ -172,3 +172,12 @@ $(TOP_DIR)/reports/ir_summary.txt: $(TOP_DIR)/6_final.odb flow/ir_pawnee_npe.tcl
 # Constraints of the placed top, as CI judges them.
 early-pawnee_npe: $(TOP_DIR)/4_place.odb
 	$(SIGNOFF) run signoff/pawnee_npe.toml --early $<
+
+# LAYOUT PICTURE
+.PHONY: image-pawnee_npe
+image-pawnee_npe: $(TOP_DIR)/img/pawnee_npe_final.png
+
+$(TOP_DIR)/img/pawnee_npe_final.png: $(TOP_DIR)/6_final.gds flow/image.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -rd gds_file=$< -rd layer_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd out_file=$@ -rd width=1200 -r flow/image.py

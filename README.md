@@ -10,7 +10,7 @@ configuration to the partitions along a central spine, and merges their
 spikes into a 32-bit stream back to the network. It is built on ASAP7 at
 1.0 GHz with the project's own Yosys and OpenROAD flow.
 
-<img src="runs/img/pawnee_npe_place.png" width="480" alt="placed top level: eight partitions on a central spine">
+<img src="runs/img/pawnee_npe_final.png" width="480" alt="routed top level: eight partitions on a central spine">
 
 The engine is **not signed off**. The partition signs off: its sign-off run
 (route 4) gives SIGNOFF PASS with 27 checks passed. The top is routed to GDS
