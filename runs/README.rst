@@ -25,6 +25,7 @@ pawnee_npe grt 1             a511abe  global route  +11.0    0.0      +15.0   0 
 pawnee_npe route 1           026214c  GDS, sign-off +23.3    0.0      +8.4    0        n/a   1,830.3
 pawnee_npe grt 2             27c8cc5  global route  +55.8    0.0      +14.8   0        n/a   1,826.6
 pawnee_npe route 2           27c8cc5  GDS, sign-off +40.5    0.0      +9.1    0        1     1,826.6
+pawnee_npe route 3           0a1e0bf  GDS, sign-off +34.8    0.0      +4.2    0        0     1,874.4
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -62,6 +63,9 @@ Notes on the rows:
   (M9.W.5, the 4.8 um M9 straps), and the project's flat timing read
   -26.1 ps at SS on clock-gate enables inside two partitions
   (pawnee_npe_route_2.rst).
+- pawnee_npe route 3 is the top's sign-off database. Its first run failed
+  only on pending rows that no longer failed; the flat timing of both levels
+  still misses by 34.3 ps at SS (pawnee_npe_route_3.rst).
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,

@@ -27,18 +27,18 @@ Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz | partition: setup +7.8 ps at SS, hold +6.0 ps at FF; top on views: setup +40.5 ps at SS, hold +9.1 ps at FF; flat: setup -26.1 ps at SS | npe_partition route 4, pawnee_npe route 2, make signoff-flat-timing |
-| NoC clock | 800 MHz | met in the top's sign-off timing (clk_noc paths inside the +40.5 ps above) | pawnee_npe route 2 |
+| core clock, SS 0.63 V 100 C | 1.0 GHz | partition: setup +7.8 ps at SS, hold +6.0 ps at FF; top on the partition's views: setup +34.8 ps at SS, hold +4.2 ps at FF; flat across both levels: setup -34.3 ps at SS, hold +6.0 ps at FF | npe_partition route 4, pawnee_npe route 3, make signoff-flat-timing |
+| NoC clock | 800 MHz | met in the top's sign-off timing (clk_noc paths inside the +34.8 ps above) | pawnee_npe route 3 |
 | tick to done | 550 core cycles | 548 | bench workload, signoff --only bench |
 | one partition's event rate | 2.01 core cycles an event | 1.987 | bench workload |
 | event lead over a tick | 14 core cycles | 3 | bench workload |
 | partition utilization | 56% | 56.0% | npe_partition route 4, scripts/utilization.tcl |
-| SLVT share | at most 32% a level | partition 12.3%, top 1.3% | scripts/vt_mix.tcl on routes 4 and 2 |
+| SLVT share | at most 32% a level | partition 12.3%, top 1.0% | scripts/vt_mix.tcl, npe_partition route 4 and pawnee_npe route 3 |
 | partition cells | about 27,000 | 21,514 synthesized, 25,859 routed | npe_partition route 4 |
-| top cells | about 14,000 | 7,504 synthesized, 11,097 routed (with hold and tree buffers) | pawnee_npe route 2 |
+| top cells | about 14,000 | 7,504 synthesized, 11,355 routed (with hold and tree buffers) | pawnee_npe route 3 |
 | floorplan, pins, macro orientation, scan chains, routing layers | as specified | all met | make check-targets |
-| static IR drop | 3% a rail (partition 1%, top 2%) | partition 0.36%, top 1.02%, sum 1.38% (VDD) | sign-off ir, scripts/ir_total.py |
-| scan | full scan, chains by clock domain | 4 chains in the partition and 6 at the top shift clean on the final netlists | scripts/scan_shift.sh |
+| static IR drop | 3% a rail (partition 1%, top 2%) | partition 0.36%, top 1.10%, sum 1.46% (VDD) | sign-off ir on npe_partition route 4 and pawnee_npe route 3, scripts/ir_total.py |
+| scan | full scan, chains by clock domain | 4 chains in the partition and 6 at the top shift clean on the final netlists | scripts/scan_shift.sh on npe_partition route 4 and pawnee_npe route 3 |
 | RC correlation | 15 ps for 90% of 1,000 endpoints | 48.7% (487 of 1,000) | runs/npe_partition_correlation.rst |
 | outline | 56% utilization | partition 152.604 x 140.4 um (21,425.6 um2), die 651.132 x 325.62 um (212,021.6 um2) | npe_partition route 4 |
 
