@@ -64,8 +64,9 @@ Notes on the rows:
   -26.1 ps at SS on clock-gate enables inside two partitions
   (pawnee_npe_route_2.rst).
 - pawnee_npe route 3 is the top's sign-off database. Its first run failed
-  only on pending rows that no longer failed; the flat timing of both levels
-  still misses by 34.3 ps at SS (pawnee_npe_route_3.rst).
+  only on pending rows that no longer failed, and the second gave SIGNOFF
+  PASS; the project's flat timing of both levels still misses by 34.3 ps at
+  SS (pawnee_npe_route_3.rst).
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,

@@ -47,7 +47,11 @@ mutants                            28 of 30, control 20 of 20
 ================================== ======================================
 
 The rows were taken off the list, and the next full run on the same database
-is the top's sign-off run (its outcome is in the runs table).
+(``-j 10 --record`` on 03d3afb) gave::
+
+    SIGNOFF PASS pawnee_npe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its recorded figures are those of run 3.
 
 The project's own checks on this database:
 

@@ -12,12 +12,13 @@ spikes into a 32-bit stream back to the network. It is built on ASAP7 at
 
 <img src="runs/img/pawnee_npe_final.png" width="480" alt="routed top level: eight partitions on a central spine">
 
-The engine is **not signed off**. The partition signs off: its sign-off run
-(route 4) gives SIGNOFF PASS with 27 checks passed. The top is routed to GDS
-on the partition's views and fails sign-off on the items in `signoff/pending`,
-and the project's flat timing of both levels misses setup by 26 ps at SS. The
-RC correlation of the partition misses too (49% of the endpoints within 15 ps,
-against 90%). Every open item is listed in `signoff/pending` with its figure.
+The engine is **not signed off**. Both levels pass the sign-off command:
+the partition's route 4 and the top's route 3 each give SIGNOFF PASS. The
+project's own flat timing across both levels misses setup by 34.3 ps at SS,
+where the spine drives a partition input with a slower edge than the
+partition was signed off with, and the partition's RC correlation misses the
+flow requirement (49% of the endpoints within 15 ps, against 90%). Both stand
+in `signoff/pending` with their figures and causes.
 
 RTL freeze is declared at d60472b: the RTL has not changed since, and a
 change needs a reason from a report, a review or a failing test.
