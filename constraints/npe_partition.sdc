@@ -21,9 +21,25 @@ if {$sdc_mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set inputs [all_inputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
-set_load 4 [all_outputs]
+# Pin budgets of the partition at the top level (specification, "Partition
+# pin budgets"): the top delivers every input but the clock with an edge of
+# at most 80 ps at SS, and loads every output with at most 15 fF. The views
+# carry both as Liberty limits on the pins, which the top's repair and
+# sign-off's electrical check read. The flow times the inputs with that edge
+# and no driver, so that the views' scalar setup and hold figures are taken
+# at it. The sign-off modes keep the specification's BUFx4 driver, and the
+# project's flat timing of both levels times the real edge.
+set input_transition_budget 80
+set output_load_budget 15
+set clock_inputs [get_ports clk_core]
+set data_inputs [get_ports {rst_n ev_valid ev_data[*] spk_ready scan_en scan_in[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_inputs
+if {$sdc_mode eq "flow"} {
+  set_input_transition $input_transition_budget $data_inputs
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+}
+set_load $output_load_budget [all_outputs]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -55,3 +71,17 @@ set_input_delay {*}$outside -max [expr {0.20 * $period}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max [expr {0.20 * $period}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+
+# SCAN ENABLE IN THE FLOW
+if {$sdc_mode eq "flow"} {
+  # scan_en changes only between shift and capture, at least 2 ns ahead of
+  # the next clock edge: the scan-shift bench fails on any change closer
+  # than that, and the engine's bench holds scan_en low in every functional
+  # run. Sign-off holds it constant in both modes. The flow gives its paths
+  # a second cycle, as the top's flow does, so that the enable tree is not
+  # built for 1 GHz. The views are written without this line, so that the
+  # top applies its own two cycles once.
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  # Hold stays at the launch edge, as without the multicycle above.
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
+}

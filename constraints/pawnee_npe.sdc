@@ -27,6 +27,15 @@ if {$sdc_mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# PARTITION PINS
+# Each partition's inputs take an edge of at most 80 ps at SS and its outputs
+# a load of at most 15 fF (specification, "Partition pin budgets"). The
+# partition's views carry both as max_transition and max_capacitance on its
+# pins, which the timer applies to these instance pins, so the repairs of
+# every stage and sign-off's electrical check hold the top to them. The SDC
+# has no command for a limit on an instance pin: OpenSTA's set_max_transition
+# takes only clocks, ports and the design.
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

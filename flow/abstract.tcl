@@ -1,15 +1,26 @@
 # CONSTRAINTS
 # write_timing_model adds the input driver's delay to every arc, so the views
-# come from a copy of the partition's flow SDC without set_driving_cell.
+# come from a copy of the partition's flow SDC without set_driving_cell. The
+# flow's two cycles on scan_en are left out too, so that the view gives the
+# enable's true setup figure and the top applies its own two cycles once.
 set views_dir [file dirname $::env(OUTPUT)]
 set source [open $::env(PARTITION_SDC)]
 set lines {}
+set budgets {}
 foreach line [split [read $source] \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {[regexp {^\s*set\s+(input_transition_budget|output_load_budget)\s+([0-9.]+)\s*$} $line -> name value]} {
+    dict set budgets $name $value
+  }
+  if {![regexp {^\s*(set_driving_cell|set_multicycle_path)\M} $line]} {
     lappend lines $line
   }
 }
 close $source
+foreach name {input_transition_budget output_load_budget} {
+  if {![dict exists $budgets $name]} {
+    error "abstract: $::env(PARTITION_SDC) sets no $name"
+  }
+}
 set ::env(FLOW_SDC) $views_dir/npe_partition_$::env(VIEW).sdc
 set sdc [open $::env(FLOW_SDC).tmp w]
 puts -nonewline $sdc [join $lines \n]
@@ -59,4 +70,41 @@ if {$::clock_tree_built} {
 # corner's clock to output.
 report_checks -path_delay max -group_path_count 3 > $reports/abstract_$::env(VIEW).txt
 write_timing_model -library_name npe_partition_$::env(VIEW) -cell_name npe_partition $::env(OUTPUT).tmp
+
+# PIN BUDGETS
+# Every input but the clock takes the SDC's edge budget as its max_transition
+# (ps), and every output its load budget as its max_capacitance (fF), so that
+# the top's repair and sign-off hold the top to the edge at which these
+# scalar figures were taken. Supply pins have no direction line of their own
+# timing and are left alone.
+set handle [open $::env(OUTPUT).tmp]
+set text [split [read $handle] \n]
+close $handle
+set output_lines {}
+set pin ""
+set inputs 0
+set outputs 0
+foreach line $text {
+  lappend output_lines $line
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    continue
+  }
+  if {$pin ne "" && [regexp {^(\s*)direction : (input|output);} $line -> indent direction]} {
+    if {$direction eq "input" && $pin ni {clk_core VDD VSS}} {
+      lappend output_lines "${indent}max_transition : [dict get $budgets input_transition_budget];"
+      incr inputs
+    } elseif {$direction eq "output"} {
+      lappend output_lines "${indent}max_capacitance : [dict get $budgets output_load_budget];"
+      incr outputs
+    }
+  }
+  set pin ""
+}
+if {$inputs == 0 || $outputs == 0} {
+  error "abstract: no pin budget written ($inputs inputs, $outputs outputs)"
+}
+puts "pin budgets: max_transition on $inputs inputs, max_capacitance on $outputs outputs"
+set handle [open $::env(OUTPUT).tmp w]
+puts -nonewline $handle [join $output_lines \n]
+close $handle
 file rename -force $::env(OUTPUT).tmp $::env(OUTPUT)

@@ -125,9 +125,72 @@ utl::report "eco: $changed_cells cells new, resized or moved, $neighbours cells 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # ROUTE
+# The detailed router can stop on a pin with no access point (DRT-1231), on
+# a net that was not touched, once a new cell or a rerouted neighbour takes
+# the pin's last access. The nets of that pin's cell and of the cells within
+# 2 um of it then lose their wires as well, and the route runs again, up to
+# three times.
+proc nets_near {inst reach_um} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set reach [ord::microns_to_dbu $reach_um]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set nets [dict create]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    set b [$other getBBox]
+    if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] >= $y0 && [$b yMin] <= $y1} {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 set layers [join [dict get $routing_layers $top] -]
-set_routing_layers -signal $layers -clock $layers
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set access_retries 0
+while 1 {
+  set_routing_layers -signal $layers -clock $layers
+  utl::teeStringBegin
+  set route_failed [catch {
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  } route_error]
+  set route_log [utl::teeStringEnd]
+  if {!$route_failed} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]
+      || $access_retries >= 3} {
+    error "eco: detailed route failed: $route_error"
+  }
+  incr access_retries
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} {
+    error "eco: DRT-1231 names $inst_name, which the database does not hold"
+  }
+  set more [nets_near $inst 2.0]
+  utl::report "eco: DRT-1231 on $inst_name/$pin_name, [dict size $more] nets around it routed again (retry $access_retries)"
+  if {$top eq "pawnee_npe"} {
+    set_routing_layers -signal M2-M8
+  }
+  global_route -start_incremental
+  foreach net [dict values $more] {
+    dict set changed_nets [$net getName] $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+}
 filler_placement $tech(fill)
 global_connect
 
@@ -143,6 +206,7 @@ if {[file exists $reports/eco_drc.rpt]} {
 set summary [open $reports/eco_summary.txt w]
 puts $summary "changed_cells $changed_cells"
 puts $summary "rerouted_nets [dict size $changed_nets]"
+puts $summary "access_retries $access_retries"
 puts $summary "router_violations $violations"
 close $summary
 puts [exec cat $reports/eco_summary.txt]

@@ -23,12 +23,16 @@ SYNTH_VTS ?= LVT RVT SLVT
 ABC_DELAY_PS ?= 1000
 CLOCK_GATE_MIN_FLOPS ?= 4
 PLACE_DENSITY ?= 0.70
-# Setup margins by checkpoint, from the slack lost to the next checkpoint
-# (runs/npe_partition_correlation.rst).
-SETUP_MARGIN ?= 20
+# Setup margins by checkpoint, from the slack lost to the next checkpoint on
+# route 4's functional endpoints, without the scan-enable pins (90th
+# percentile: placement to tree 25.0 ps, tree to global route 18.7 ps,
+# global route to extraction 17.7 ps; runs/npe_partition_margins.rst).
+# Hold keeps 20 ps inside the partition, since the flat timing of both levels
+# reads a partition's hold a few ps worse than its own run does.
+SETUP_MARGIN ?= 30
 CTS_SETUP_MARGIN ?= 30
-GRT_SETUP_MARGIN ?= 10
-HOLD_MARGIN ?= 15
+GRT_SETUP_MARGIN ?= 25
+HOLD_MARGIN ?= 20
 CTS_ROOT_BUFFER ?= BUFx12f
 GRT_ADJUSTMENTS ?= M2-M6 0.25
 ROUTE_ITERATIONS ?= 64
@@ -199,7 +203,7 @@ correlate-$(1): $$($(1)_DIR)/reports/correlation_endpoints.txt
 
 # Slack lost from each checkpoint to the next, which sets the stage margins.
 margins-$(1): $$($(1)_DIR)/reports/correlation_endpoints.txt flow/margins.tcl
-	tclsh flow/margins.tcl $$($(1)_DIR)/reports $(CORRELATION_ENDPOINTS)
+	tclsh flow/margins.tcl $$($(1)_DIR)/reports $(CORRELATION_ENDPOINTS) $(SETUP_MARGIN) $(CTS_SETUP_MARGIN) $(GRT_SETUP_MARGIN)
 
 $$($(1)_DIR)/img/$(1)_final.png: $$($(1)_DIR)/6_final.gds flow/image.py
 	@mkdir -p $$(@D)

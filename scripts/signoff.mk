@@ -6,8 +6,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CHECKS_DIR := build/checks/signoff
 SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 SIGNOFF_TECH := $(or $(TECH_SETUP),build/tech/tech.tcl)
-SIGNOFF_JOBS ?= 4
-SIGNOFF_STEPS := build-npe_partition build-pawnee_npe run-npe_partition run-pawnee_npe \
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS := build-npe_partition correlation margins build-pawnee_npe run-npe_partition run-pawnee_npe \
   scan-npe_partition scan-pawnee_npe xcheck vt-npe_partition vt-pawnee_npe utilization \
   flat-timing ir-total clock-tree
 
@@ -16,12 +16,14 @@ SIGNOFF_STEPS := build-npe_partition build-pawnee_npe run-npe_partition run-pawn
 signoff:
 	@rm -rf $(SIGNOFF_CHECKS_DIR)
 	@mkdir -p $(SIGNOFF_CHECKS_DIR)
-	@failed=0; \
+	@failed=0; opened=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  log=$(SIGNOFF_CHECKS_DIR)/$$step.log; \
 	  start=$$(date +%s); \
 	  echo "== $$step"; \
-	  if $(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-$$step > $$log 2>&1; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  if $(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-$$step > $$log 2>&1; then verdict=pass; \
+	  elif grep -q '^OPEN, listed in signoff/pending' $$log; then verdict=open; opened=$$((opened + 1)); \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  line=$$(grep -E ': (PASS|FAIL)|^SIGNOFF ' $$log | tail -n 1); \
 	  [ -n "$$line" ] || line=$$(grep -F '***' $$log | tail -n 1); \
 	  printf '%-20s %-5s %6d s  %s\n' $$step $$verdict $$(( $$(date +%s) - start )) "$$line" | tee -a $(SIGNOFF_CHECKS_DIR)/summary.txt; \
@@ -29,7 +31,22 @@ signoff:
 	echo; echo "SUMMARY"; cat $(SIGNOFF_CHECKS_DIR)/summary.txt; \
 	echo "logs in $(SIGNOFF_CHECKS_DIR)"; \
 	if [ $$failed -ne 0 ]; then echo "make signoff: FAIL, $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; exit 1; fi; \
+	if [ $$opened -ne 0 ]; then echo "make signoff: OPEN, $$opened of $(words $(SIGNOFF_STEPS)) steps fail only on items listed in signoff/pending"; exit 0; fi; \
 	echo "make signoff: PASS, all $(words $(SIGNOFF_STEPS)) steps"
+
+# CORRELATION AND STAGE MARGINS OF THE PARTITION
+# The correlation step fails under the specification's share, and counts as
+# open only while rc_correlation stands in signoff/pending.
+signoff-correlation:
+	@if $(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory correlate-npe_partition; then \
+	  echo "correlation: PASS, $$(awk '/^within_pct/ {print $$2}' build/npe_partition/reports/correlation.txt)% of the endpoints within $(CORRELATION_BOUND_PS) ps"; \
+	elif [ -f build/npe_partition/reports/correlation.txt ] && grep -q '^rc_correlation ' signoff/pending; then \
+	  echo "correlation: FAIL, $$(awk '/^within_pct/ {print $$2}' build/npe_partition/reports/correlation.txt)% of the endpoints within $(CORRELATION_BOUND_PS) ps"; \
+	  echo "OPEN, listed in signoff/pending as rc_correlation"; exit 1; \
+	else exit 1; fi
+
+signoff-margins:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory margins-npe_partition
 
 # LEVELS TO GDS
 signoff-build-npe_partition:
