@@ -6,10 +6,12 @@ export TMPDIR := /tmp
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include tb/tb.mk
 -include model/model.mk
 -include tests/unit/unit.mk
 -include scripts/signoff.mk
+-include flow/doc.mk
 
 .PHONY: help test ci early
 

@@ -638,6 +638,44 @@ spine and partition), and each output must arrive 300 ps before the next
 edge (wire, the spine register's setup and skew). Scan ports take 20% of the
 period. These budgets are in the partition's constraints.
 
+Partition pin budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The time budgets above hold only at the edge and load at which the partition
+was timed. Every partition input but the clock must see an edge of at most
+80 ps at SS, and every partition output a load of at most 15 fF.
+
+- The partition's flow times its inputs with an 80 ps edge and no driver, and
+  its outputs into 15 fF. Sign-off keeps the BUFx4 driver of the
+  specification at the inputs and times the outputs into 15 fF as well.
+- The partition's views carry the budgets as Liberty limits on its pins
+  (``max_transition`` 80 on the inputs, ``max_capacitance`` 15 on the
+  outputs). The top's repairs and sign-off's electrical check read them, so
+  the top holds every partition pin to its budget.
+- The setup and hold figures that ``write_timing_model`` writes for an input
+  are scalars, taken at the SDC's edge. They do not follow the edge that the
+  top delivers, so a view is right only while its pin limits are met.
+
+The budgets come from the top's route 3 and the partition's route 4. Route 3
+drove the 472 partition inputs with a median edge of 91 ps at SS, and the
+event bus reached 407 ps, because the views set no limit. A BUFx2 into
+``spk_ready`` gave the partition's input buffer 88 ps of delay against 35 ps
+in its own run, and the flat timing of both levels missed by 34.3 ps on two
+clock-gate enables behind that pin. At 80 ps the same path reads 16 ps worse
+than at the BUFx4 edge, which the partition's repair can take. With the
+limits in the views, the top's repair at the tree stage brought all 242
+partition inputs over 80 ps under it with 489 buffers, on the placement
+estimate. The outputs of route 3 drove up to 28 fF (``spk_neuron``) and the
+scan outputs up to 37 fF, so 15 fF makes the top buffer its longest
+partition output nets.
+
+The partition's flow gives ``scan_en`` two cycles, as the top's flow does.
+The enable changes only between shift and capture, at least 2 ns ahead of a
+clock edge, and sign-off holds it constant in both modes. The scan-shift
+bench fails on any change of ``scan_en`` closer to an edge than that, and the
+engine's bench fails if ``scan_en`` rises in a functional run. The views are
+written without the two cycles, so the top applies them once.
+
 Clock trees use buffers and inverters of drive 4 or more and clock gates only.
 The SRAM clock pins, behind their wrappers' gates, are hung on the register
 tree, and the top's tree runs along the spine to each partition's clock pin.
