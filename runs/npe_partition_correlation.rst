@@ -343,6 +343,155 @@ wire delays and their spread, but they change the netlist and can't be judged
 on route 4's checkpoint, so they were not tried. No flow stage was rerun for
 this section, and the figures above are re-estimates on route 4's netlist.
 
+Fourth attempt
+--------------
+
+The fourth attempt takes the pin stubs out of the nets that they dominate.
+After the global-route estimate, every signal net whose pins span less than
+5 um (half perimeter of the pin boxes) is estimated again from its Steiner
+tree, as at placement, with the wire RC of ``rc.tcl`` (0.173 fF/um and
+0.0323 kOhm/um). Such a net lies within a gcell or two, so the stubs make
+up a large share of its global-route estimate. Longer nets and the clock
+nets keep the global route and the second scales. On route 4 the rule takes
+21,664 of the 26,620 routed nets. OpenROAD does it net by net with
+``est::set_parasitics_src placement`` and ``est::estimate_parasitic_net``.
+
+The other remedies for the stubs were read in the global router's source and
+not run. This release has no setting for the tile size (see What else was
+checked), and the stub runs from the pin to the gcell centre whether the pin
+position is the shape's or an access point from ``pin_access``, so access
+points would not remove it.
+
+The functional-mode baseline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Route 4's endpoint tables predate the functional mode, so we estimated route
+4 again in a scratch session. Its global-route checkpoint (``5_2_grt.odb``)
+was routed afresh with the stage's settings (clock nets on M4 to M6,
+adjustment 0.25 on M2 to M6, 50 congestion iterations) at the stage's
+corners, and ``write_endpoint_slack`` wrote the table. The fresh route came
+to 201,023 um like the stage's, and its table matches the one estimated from
+the checkpoint's saved guides to the last digit. flow/correlate.tcl,
+unchanged, then held route 4's routed database to that table and to the
+attempt's. Both runs use the current constraints, so the figures differ from
+the section above, and route 4's worst extracted endpoint reads -1.3 ps (a
+clock-gate enable) against +14.5 ps there. The baseline reads::
+
+    endpoints 1000
+    within_15_ps 377
+    within_pct 37.7
+    mean_difference_ps -10.8
+    median_difference_ps -16.1
+    p90_abs_difference_ps 32.2
+    max_abs_difference_ps 86.5
+    worst_extracted_ps -1.3
+    worst_global_route_ps 0.1
+
+Without the scan-enable pins, the slot macros' inputs and the register data
+pins fill the 1,000 endpoints, and the macro group's 23 ps of pessimism
+decides the figure.
+
+Results on route 4
+~~~~~~~~~~~~~~~~~~
+
+Both estimates against route 4's extraction, on the same 1,000 endpoints:
+
+=================================== ========= ========= ========= ========= =========
+estimate                            within 15 mean      median    p90 abs   max abs
+=================================== ========= ========= ========= ========= =========
+global route (the flow's)           377       -10.8 ps  -16.1 ps  32.2 ps   86.5 ps
+short nets from their Steiner tree  769       +3.2 ps   +0.4 ps   21.7 ps   90.3 ps
+=================================== ========= ========= ========= ========= =========
+
+By endpoint group (spread is the standard deviation of the difference):
+
+============ ====================== ===== ========= ========= ======= =======
+estimate     endpoints              count within 15 mean      spread  p90 abs
+============ ====================== ===== ========= ========= ======= =======
+global route slot macros' inputs    528   51        -22.9 ps  12.9 ps 33.1 ps
+global route register data pins     432   295       +1.7 ps   17.5 ps 26.1 ps
+global route clock-gate enable pins 40    31        +14.2 ps  16.1 ps 39.9 ps
+short nets   slot macros' inputs    528   466       -5.0 ps   10.9 ps 15.6 ps
+short nets   register data pins     432   271       +12.2 ps  14.4 ps 25.6 ps
+short nets   clock-gate enable pins 40    32        +13.1 ps  15.1 ps 38.5 ps
+============ ====================== ===== ========= ========= ======= =======
+
+On ``wd_in[22]`` of slot 7 the estimate moves from 25.3 ps pessimistic to
+8.5 ps. The nets agree with the endpoints. Their total capacitance, with the
+estimates at SS and the extraction with its coupling, is as follows:
+
+============== ====== ============ ========= ========= ================ ===========
+pins span      nets   global route Steiner   extracted global/extracted Steiner/ext.
+============== ====== ============ ========= ========= ================ ===========
+under 5 um     21,664 5,778 fF     5,066 fF  4,821 fF  1.20             1.05
+5 um and more  4,956  18,419 fF    21,763 fF 21,435 fF 0.86             1.02
+============== ====== ============ ========= ========= ================ ===========
+
+On the short nets the Steiner estimate also errs less net by net (0.059 fF of
+spread against 0.089 fF).
+
+What is left
+~~~~~~~~~~~~
+
+The rest of the error lies in the nets of 5 um and more. With the short nets
+from their Steiner tree and every other net from route 4's extraction, read
+back as SPEF at the stage's corners, 997 of the 1,000 endpoints lie within
+15 ps (mean -4.1 ps, register data pins +0.1 ps with 5.0 ps of spread). Those
+nets read 14% light in the global-route estimate, because the second scales
+were pulled down to pay for stubs that the short nets no longer carry, and
+the register data pins now read 12 ps optimistic through them. This figure
+was counted against the extracted slacks of the correlation run's table,
+which are rounded to 0.1 ps. Note that the SPEF that OpenROAD writes for the
+global-route estimate leaves out the pin half of each stub's capacitance
+(1,787 fF of 24,197 fF at SS), so a mix read back from it reads optimistic
+(725 within 15 ps against 769 in the session).
+
+The stage with the change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change calls the short-net estimate after each fresh route at the end of
+the global-route stage, so the margin check, the reports and
+``grt_endpoints.txt`` all see it. The stage was run in scratch with and
+without it from route 4's tree database (``5_1_cts.odb``) under the current
+constraints:
+
+=================================== ========== ==========
+global-route stage                  unchanged  with change
+=================================== ========== ==========
+cells added in the margin round     80         102
+cells                               26,627     26,649
+global route                        203,303 um 203,567 um
+setup WNS at the checkpoint         +16.9 ps   +41.5 ps
+hold WNS at the checkpoint          +14.1 ps   +16.3 ps
+=================================== ========== ==========
+
+Both took the extra repair round, and neither meets the 20 ps hold margin at
+the checkpoint from this database. The two WNS figures come from
+different estimates, so only the cells compare directly. The layouts differ
+from the margin round on, and these stage runs were not routed or extracted.
+
+Outcome
+~~~~~~~
+
+Taking the short nets from their Steiner tree doubles the endpoints within
+15 ps on route 4 (377 to 769) and removes most of the macro group's
+pessimism, but it stays short of 900. It isn't worth a rebuild on its own.
+The figure on route 4 needs none, since the stage's estimate is reproduced
+exactly from its checkpoint, and the same scratch re-estimate can be run on
+the databases of the next clean build. What stops it now is the long nets'
+capacitance under the second scales. A layer fit on those nets alone, with
+the stub capacitance out of the short nets, is the next step, and it can be
+judged the same way before the flow is rebuilt.
+
+What was not checked:
+
+- The 5 um limit was chosen from the net classes above and not varied.
+- Hold at FF was not compared against extraction.
+- The estimate for a netlist repaired under the change was not routed, so
+  its correlation rests on route 4's netlist.
+- The CUGR router (``global_route -use_cugr``) and ``pin_access`` were not
+  run.
+
 Stage margins
 -------------
 

@@ -1,0 +1,56 @@
+npe_partition stage margins
+===========================
+
+Each checkpoint of the partition's flow repairs setup to a margin that must
+cover the slack lost before the next point at which the flow can repair. A
+loss is the earlier slack minus the later one, over the 1,000 worst endpoints
+of the later point, and the margin covers its 90th percentile. Every figure
+here is in the functional mode at SS, the mode that sign-off times at 1 GHz,
+with ``scan_en`` held low while the endpoint tables are written
+(flow/endpoints.tcl). The scan-enable pins, which sign-off never times at
+1 GHz, are in none of the tables.
+
+Derivation from route 4
+-----------------------
+
+Route 4's tables were written in the flow's mode, with ``scan_en`` free, and
+its scan-enable pins made up 515 of the 1,000 worst endpoints at extraction.
+Without the scan pins (``SE`` and ``SI``), its losses were:
+
+=============================== ========== ========== ==========
+from, to                        p90 (ps)   old margin new margin
+=============================== ========== ========== ==========
+placement, clock tree           +25.0      20         30
+clock tree, global route        +18.7      30         30
+global route, extracted         +12.3      10         25
+=============================== ========== ========== ==========
+
+The global-route row compares at the stage's corners (slow and fast). It
+reads +17.7 ps with the slow corner alone, and the global-route loss of the
+functional endpoints is the least settled of the three, so we set that
+margin to 25 ps. The hold margin went from 15 to 20 ps, since the flat timing
+of both levels reads a partition's hold a few ps worse than its own run.
+
+The signed-off run
+------------------
+
+The clean ``make signoff`` run at 0b89c16 (npe_partition route 6) gives
+(``reports/margins.txt``, written by ``make margins-npe_partition``)::
+
+    step           margin   wns_ps endpoints  mean_ps median_ps   p90_ps   max_ps  verdict
+    placement          30    +44.8      1000     -5.1     -9.9    +21.4   +117.7  met
+    clock_tree         30    +37.2      1000     +1.7     +2.1    +12.9    +25.7  met
+    global_route       25    +35.7      1000     -0.2     -2.3    +23.5   +108.2  met
+
+Every setup margin is met at its checkpoint and covers the loss after it.
+The global-route margin has the least room, 1.5 ps over the 90th percentile.
+The script fails a margin that its checkpoint misses or that the loss after
+it exceeds; given the same reports with a global-route margin of 20 ps, it
+printed ``margins: FAIL, global_route p90 loss 23.5 ps over its margin of
+20 ps`` and exited 1.
+
+Hold was not met at its margin. The checkpoints read +17.8 ps at the tree
+and +13.0 ps at global route against 20 ps, after the stage's extra round of
+repair, and the final stage read +5.7 ps at FF on extracted parasitics. The
+loss from global route to extraction was 7.3 ps at the worst endpoint. The
+margin check of flow/margins.tcl covers setup only.
