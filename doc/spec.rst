@@ -680,6 +680,66 @@ Clock trees use buffers and inverters of drive 4 or more and clock gates only.
 The SRAM clock pins, behind their wrappers' gates, are hung on the register
 tree, and the top's tree runs along the spine to each partition's clock pin.
 
+Flow requirements
+-----------------
+
+The flow's own estimates must track the routed result, so that its repairs
+aim at what sign-off will time. Both tables come from the partition of the
+clean ``make signoff`` run at 0b89c16 (npe_partition route 6), in the
+functional mode at SS, which sign-off times at 1 GHz. ``scan_en`` is held
+low while the flow writes its endpoint tables, so the scan-enable pins are in
+neither table.
+
+RC correlation
+~~~~~~~~~~~~~~
+
+At least 900 of the 1,000 worst setup endpoints of ``clk_core`` in the
+routed partition, by extracted slack, must lie within 15 ps of the slack that
+the global-route stage estimated for them. The comparison loads the
+global-route stage's corners (slow and fast) and the flow's layer RC, and the
+extraction uses the kit's rules (``make correlate-npe_partition``).
+
+=================== ========= ========= ========= ===============
+endpoints           count     within    mean      p90 of the
+                              15 ps     (ps)      magnitude (ps)
+=================== ========= ========= ========= ===============
+all                 1,000     596       -0.2      26.5
+slot macro inputs   564       280       -6.0      26.5
+register data pins  409       301       +6.2      24.1
+clock-gate enables  27        15        +22.2     62.7
+=================== ========= ========= ========= ===============
+
+A difference is the estimate minus the extracted slack. The requirement is
+not met: 596 endpoints lie within 15 ps. The slot macros' inputs read
+pessimistic through the estimate's pin-to-gcell stubs on their short nets.
+Estimating the nets under 5 um from their Steiner tree instead put 769 of
+route 4's 1,000 endpoints within 15 ps, against 377 for the flow's estimate
+on the same endpoints, and the rest of the error lies in the long nets'
+layer capacitance (npe_partition RC correlation record, fourth attempt).
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each checkpoint repairs setup to a margin that covers the 90th percentile of
+the slack lost before the next checkpoint, over the 1,000 worst endpoints of
+the later one. The margins were derived from route 4's functional endpoints
+(npe_partition stage margins record) and checked on route 6 by
+``make margins-npe_partition``.
+
+============== ========= ============ ============== ===============
+checkpoint     margin    WNS reached  loss after it  derived from
+               (ps)      (ps)         p90 (ps)       (route 4, p90)
+============== ========= ============ ============== ===============
+placement      30        +44.8        +21.4          +25.0
+clock tree     30        +37.2        +12.9          +18.7
+global route   25        +35.7        +23.5          +12.3
+============== ========= ============ ============== ===============
+
+Every setup margin is met at its checkpoint and covers the loss after it.
+Hold is repaired at FF to 20 ps. The tree stage reached +17.8 ps and the
+global-route stage +13.0 ps, short of that margin, and the final stage read
++5.7 ps at FF on the extracted partition.
+
 Slot pipeline model check
 -------------------------
 
