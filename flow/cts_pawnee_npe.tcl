@@ -234,7 +234,10 @@ report_worst_slack -min
 # between, so nearly every scan input takes a hold buffer, more than the
 # repair's default share of 20% of the cells.
 set margins [list -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)]
-repair_design -verbose
+# Capacitance keeps 20% in hand. The partitions' outputs may take 15 fF, and
+# route 6 left their nets up to 14.8 fF on the estimate, which extracted up
+# to 14% higher (spk_neuron[5] of partition 7: 16.1 fF against 14.4 fF).
+repair_design -cap_margin 20 -verbose
 repair_timing -setup {*}$margins -repair_tns 100 -verbose
 unset_dont_use $tech(hold_cells)
 repair_timing -hold {*}$margins -max_buffer_percent 40 -verbose
