@@ -21,7 +21,7 @@ pawnee_npe,bench_event_latency_cycles,3
 pawnee_npe,bench_power_from_ns,18695
 pawnee_npe,bench_power_to_ns,29581
 pawnee_npe,bench_timestep_cycles,548
-pawnee_npe,cell_area_um2,1874.4
+pawnee_npe,cell_area_um2,2026.91
 pawnee_npe,core_area_um2,210968
 pawnee_npe,die_area_um2,212022
 pawnee_npe,excepted_endpoints,548
@@ -33,4 +33,4 @@ pawnee_npe,power_mw,254.085
 pawnee_npe,setup_slack_ns,0.034756
 pawnee_npe,synth_cells,7504
 pawnee_npe,timed_endpoints,12248
-pawnee_npe,wire_length_um,135808
+pawnee_npe,wire_length_um,137250
