@@ -98,7 +98,9 @@ bench list.
        state.
      - medium
      - Clock gate enable is (enable or reset or ``scan_en``).
-     - Bench run ``reset_core``; four-state Icarus run after reset.
+     - Bench run ``reset_core``; four-state Icarus run after reset, and the
+       same stimulus from six power-up register fills, which must give the
+       same port and memory trace.
    * - R12
      - The lead-over-tick figure never sees the spine, queue or slot pipeline.
      - medium

@@ -1,0 +1,67 @@
+Release 1.0 sign-off runs
+=========================
+
+Both runs are ``make signoff THREADS=8 SIGNOFF_JOBS=8`` in a fresh clone
+under /var/cache, with an empty HOME. The command builds both levels to GDS,
+measures the partition's RC correlation and stage margins, runs the sign-off
+command on each level, and then the project's own checks.
+
+Run 1: clean build at 0b89c16
+-----------------------------
+
+Run 1 started from an empty build folder and took 3 h 11 min of wall time
+(partition 35 min, top 91 min, sign-off of the partition 10 min and of the
+top 38 min, own checks 18 min). It built npe_partition route 6 and
+pawnee_npe route 4. Its summary::
+
+    build-npe_partition  pass    2117 s  build npe_partition: PASS, build/npe_partition/6_final.gds
+    correlation          open      38 s  correlation: FAIL, 59.6% of the endpoints within 15 ps
+    margins              pass       2 s  margins: PASS, each margin met at its checkpoint and above the 90th percentile of the loss after it
+    build-pawnee_npe     pass    5440 s  build pawnee_npe: PASS, build/pawnee_npe/6_final.gds
+    run-npe_partition    pass     583 s  SIGNOFF PASS npe_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    run-pawnee_npe       FAIL    2259 s  SIGNOFF FAIL pawnee_npe (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+    scan-npe_partition   pass      61 s  scan_shift npe_partition: PASS, 4 chains, every bit arrived after its chain's length (build/signoff/npe_partition/layout/final.v)
+    scan-pawnee_npe      pass     331 s  scan_shift pawnee_npe: PASS, 6 chains, every bit arrived after its chain's length (build/signoff/pawnee_npe/layout/final.v)
+    xcheck               pass      28 s  xcheck: PASS, 2585 samples of 27 control outputs known over 1476 core cycles, step of 537 cycles
+    vt-npe_partition     pass       1 s  vt_mix npe_partition: PASS, SLVT 12.2% of 26258 cells, limit 32%
+    vt-pawnee_npe        pass       1 s  vt_mix pawnee_npe: PASS, SLVT 0.8% of 12748 cells, limit 32%
+    utilization          pass       1 s  utilization: PASS, 56.2% of the core in 6_final.odb, target 56% (52% to 57%)
+    flat-timing          pass     462 s  flat_timing: PASS, setup and hold met in 6 sessions
+    ir-total             pass       0 s  ir_total: PASS, worst rail 1.547% of the supply, limit 3%
+    clock-tree           pass     170 s  clock_tree: PASS, every session
+    make signoff: FAIL, 1 of 15 steps failed
+
+The partition signs off. The flat timing of both levels now passes in every
+corner and mode, where route 3 with route 4 missed setup by 34.3 ps:
+
+=============== ============== ============== ============== ==============
+session         setup WNS, SS  hold WNS, SS   setup WNS, FF  hold WNS, FF
+=============== ============== ============== ============== ==============
+func            +23.2 ps       +44.3 ps       +355.0 ps      +5.7 ps
+shift           +364.3 ps      +44.3 ps       +636.5 ps      +5.7 ps
+=============== ============== ============== ============== ==============
+
+The top failed sign-off on two checks:
+
+- electrical: one partition output over its load budget at every corner
+  (``gen_partition[7].u_partition/spk_neuron[5]``, 15.95 fF at SS and
+  16.07 fF at FF, against 15 fF). The top's repair had left that net at
+  14.4 fF on its estimate, and the ECO stage found the pin over on the
+  extraction but inserted nothing, because its repair plans on the estimate,
+  which was under the limit. The tree stage of the top now repairs
+  capacitance with 20% in hand (bc83fe3).
+- record: the top's cell area came to 2,026.9 um2 against 1,874.4 um2
+  recorded, after 489 buffers at the tree stage brought the partition inputs
+  under their 80 ps edge budget. The figures of the size, placement and
+  routing checks were recorded from this run's top, one
+  ``signoff run signoff/pawnee_npe.toml --only CHECK --record`` each
+  (9c01676).
+
+Partition figures (npe_partition route 6, sign-off): setup +21.1 ps at SS,
+hold +0.5 ps at FF on ``rst_n`` into ``rst_reg`` (an input path, timed from
+the mean clock arrival with no outside delay), 31.5 mW, IR 0.44% on VDD,
+26,258 cells, mutants 26 of 30. The flat timing, which launches that input
+from the spine's register, reads +5.7 ps of hold at FF.
+
+Top figures (pawnee_npe route 4, sign-off): setup +33.3 ps at SS, hold
++2.0 ps at FF, 254.6 mW, IR 1.11% on VDD, 12,748 cells, mutants 28 of 30.
