@@ -1,0 +1,152 @@
+pawnee_npe ECO stage on a database with work
+============================================
+
+The top's ECO stage (flow/eco.tcl) reads the extraction of the routed top,
+repairs slew and capacitance with no margin, and routes the touched nets
+again. It was exercised on route 3's routed top (5_4_route.odb) with
+partition views that carry the 80 ps input transition and 15 fF output load
+limits, so that it has real work. Both runs below used the same input, views
+and settings as the make rule (64 router iterations, ``M2-M7 0.25``), with 4
+threads for the stage and 3 for the final stage. In both, repair_design
+found 231 slew and 38 capacitance violations, almost all on partition input
+pins, and inserted 421 buffers in 247 nets.
+
+- Flow stage: eco.tcl as in the flow of release 1.0 (unchanged since
+  0b89c16), which also strips the nets of every cell within 2 um of a new,
+  resized or moved cell.
+- Variant: a copy of that script which strips only the nets of the new,
+  resized or moved cells. It is not in the flow, since the release runs'
+  ECO stage had no work and a change to the script would rerun the top's
+  last stages.
+
+What the router routes again
+----------------------------
+
+The flow stage seemed to reroute the whole top. A per-net comparison of
+wire length between 5_4_route.odb and its 5_5_eco.odb found only 14 of
+11,553 nets unchanged. That comparison printed ``dbWire getLength``, which
+the Tcl binding returns as a fresh pointer string for every call
+(``_e080f55d91550000_p_uint64_t``). Every routed net therefore compared as
+changed, and the 14 that matched are the nets with no wire in either
+database.
+
+We compared the databases again by geometry, with every wire segment and
+via of each net listed by layer and box through the odb Python API. The
+flow stage changed 997 of the 11,553 old nets, not all of them.
+
+The guides are not the cause. 5_4_route.odb already holds 109,608 guides on
+all 11,539 routed nets, kept from the global route stage, and the
+incremental global route only adds those of the new nets (112,985 in the
+result). The detailed router reads every guide, but its source shows that a
+net which reaches it with ROUTED wires is taken as initial routing. Its
+first three passes then route only the nets without wires, and later passes
+rip up only the nets at a violation. So what is routed again is set by which
+nets eco.tcl strips, plus what the router's repair passes move.
+
+The flow stage stripped the nets of 924 cells beside the 422 changed ones,
+1,243 nets in all, and 110 of them came back with the same wires. The
+variant strips only the nets of the changed cells, and its route still ended
+at 0 violations without the neighbours. It writes the nets that reach the
+detailed router without wires to ``reports/eco_nets.txt``. The DRT-1231
+retry is the same in both.
+
+Results
+-------
+
+From the variant's log::
+
+    eco: 422 cells new, resized or moved, 667 nets to route again
+    eco: 667 nets reach the detailed router without wires
+    [INFO DRT-0199]   Number of violations = 1841.
+    ...
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 04:17:04, elapsed time = 01:06:44, memory = 11426.89 (MB), peak = 12365.97 (MB)
+    changed_cells 422
+    rerouted_nets 667
+    access_retries 0
+    router_violations 0
+
+=========================================== ================ ================
+figure                                      flow stage       variant   
+=========================================== ================ ================
+nets stripped (old / new)                   1,243 (822/421)  667 (246/421)
+old nets with changed wires, of 11,553      997              517
+changed and stripped by the stage           712              246
+changed by the router's repair passes       285              271
+stripped old nets that came back unchanged  110              0
+router violations after the first pass      2,336            1,841
+router passes to 0 violations               9                7
+detailed route, elapsed at 4 threads        83 min           67 min
+stage, with its extraction                  86 min           69 min
+router violations at the end                0                0
+check_drc violations (route 3 has 80)       88 (11 added)    82 (5 added)
+antenna violations (check_antennas)         0                0
+=========================================== ================ ================
+
+The 271 nets that the repair passes moved are 174 clock nets and 97 signal
+nets. Only 91 of them have a changed shape within 2 um of a stripped net's
+wire. 155 are clock nets with a non-default rule, the same 155 of the 206
+such nets in both stages, and most of their changes are at a pin, where the
+connection moved to another access point.
+
+Many of these moves do not come from the ECO. Both stages changed the same
+155 clock nets, although they stripped different sets of nets. On the
+unchanged 5_4_route.odb, with nothing stripped and the same router options,
+the first pass reports 364 violations (110 metal spacing on M1 and 254 on
+M2), where route 3's own route ended at 0, and both ECO runs show the same
+110 on M1 after their first pass. That run was stopped by its 45 min
+time-out in its second pass, so the nets that its repair passes would move
+were not measured. Keeping these nets would need the untouched wiring
+marked FIXED for the route, which risks a route that does not converge.
+That was not tried.
+
+The 5 violations that check_drc adds are on two new nets (net5712 against
+``u_spine.gen_bus[0].u_spike_first.in_data[7]`` on M6, net5578 against
+``u_spine.gen_bus[4].u_cmd_second.out_ready`` on M4). The other 77 are
+route 3's own and 3 of route 3's are gone. check_drc took about 3 min per
+database at 4 threads.
+
+Timing
+------
+
+flow/final.tcl was run on each result. For the column before the stage, the
+same extraction and reports were made on 5_4_route.odb read with the new
+views. Slacks are in ps, and a pin count is followed by its worst slack.
+
+=================================== ============== ============== ==============
+figure                              route 3        flow stage     variant   
+=================================== ============== ============== ==============
+setup WNS at SS                     34.8           34.3           35.0
+setup WNS at TT                     261.9          267.6          268.2
+setup WNS at FF                     282.5          287.9          288.5
+hold WNS at SS                      20.3           20.3           20.1
+hold WNS at TT                      13.5           13.7           13.4
+hold WNS at FF                      4.2            4.4            4.1
+partition input pins over 80 ps     238 (-327.4)   0              0
+partition output pins over 15 fF    36 (-22.5)     4 (-4.6)       5 (-4.5)
+other pins over 320 ps slew         0              2 (-12.9)      2 (-6.7)
+=================================== ============== ============== ==============
+
+TNS is 0.0 in every corner. The clock-pin slew of both stages is 43.2, 39.9
+and 39.0 ps at SS, TT and FF.
+
+Open points
+-----------
+
+- The variant exited with code 1 after it had written 5_5_eco.odb and its
+  reports. flow/eco.tcl was edited while the session ran (a comment, and a
+  line of the DRT-1231 retry that no longer had a use), and OpenROAD reads
+  its command file as it runs, so the tail of the new file was read as a
+  command (``invalid command name "PUT)"``). The run executed the version
+  before that edit, which differs only in comments and the untaken retry
+  branch. The variant was not run again.
+- Both stages leave pins over their limits after the route (5 capacitance
+  and 2 slew above), because the repair is judged on the extraction before
+  the new wires. This run does not change that.
+- The router's own report reads 0 while check_drc finds 80 violations on
+  route 3 and 82 on this result, so the stage's violation check does not
+  see them. Whether the sign-off DRC flags the 5 added ones was not checked,
+  and the sign-off command was not run on the result.
+- The first three passes visit the whole die however few nets are
+  stripped, so the first pass alone takes 24 min.
