@@ -10,8 +10,9 @@ the neurons on ``clk_core`` (1.0 GHz). The chip places 64 engines.
 
 Port behaviour is given in the interface notes (pawnee-npe interface), and
 formats and budgets in the specification (pawnee-npe specification). The
-figures here come from the signed-off databases, npe_partition route 4 and
-pawnee_npe route 3, and will be updated from the next clean sign-off run.
+figures here come from release run 2, a clean ``make signoff`` at 8a80175,
+which holds npe_partition route 6 (built at 0b89c16, the same database as in
+release run 1) and pawnee_npe route 5.
 
 Outline and pins
 ----------------
@@ -43,14 +44,14 @@ the centre of every pin is listed in `Pin positions`_.
 
 .. image:: generated/pawnee_npe_layout.png
    :width: 100%
-   :alt: pawnee_npe route 3, cell area and track use per 2.7 um tile
+   :alt: pawnee_npe route 5, cell area and track use per 2.7 um tile
 
-The picture shows pawnee_npe route 3. The upper panel gives the
-standard-cell area of each tile, with the partitions as grey blocks. The lower
-panel gives the track use of each tile on its busiest routing layer. The
-spine is densest where the event and spike buses meet it, over the two middle
-columns. The M7 wires from the north pins cross partitions 5 and 6, and
-the scan wires cross partition 0.
+The picture shows pawnee_npe route 5 of release run 2. The upper panel
+gives the standard-cell area of each tile, with the partitions as grey
+blocks. The lower panel gives the track use of each tile on its busiest
+routing layer. The spine is densest where the event and spike buses meet
+it, over the two middle columns. The M7 wires from the north pins cross
+partitions 5 and 6, and the scan wires cross partition 0.
 
 The partition
 ~~~~~~~~~~~~~
@@ -63,13 +64,13 @@ are M6 straps across the whole core, which the engine's M7 straps join.
 
 .. image:: generated/npe_partition_layout.png
    :width: 100%
-   :alt: npe_partition route 4, cell area and track use per 2.16 um tile
+   :alt: npe_partition route 6, cell area and track use per 2.16 um tile
 
-The picture shows npe_partition route 4. The state and table macros stand at
-the west and east edges, and the sixteen slot macros form two rows of
-facing pairs. Most of the logic sits between the state and table macros,
-under the pins. The busiest tracks run down the channel between slots 10 and
-11 to the south row of slot macros.
+The picture shows npe_partition route 6 of release run 2. The state and
+table macros stand at the west and east edges, and the sixteen slot macros
+form two rows of facing pairs. Most of the logic sits between the state and
+table macros, under the pins. The busiest tracks run down the channel
+between slots 10 and 11 to the south row of slot macros.
 
 Port budgets
 ------------
@@ -145,9 +146,12 @@ and no driver, and its outputs into 15 fF. Its sign-off modes keep a BUFx4
 driver at the inputs. The setup and hold figures of a view are scalars taken
 at the 80 ps edge, so the view is right only while the limits hold.
 
-Note that both signed-off runs predate these limits. npe_partition route 4
-was timed with a BUFx4 driver and 4 fF loads, and pawnee_npe route 3 drove
-the partition inputs with edges up to 407 ps at SS.
+Both levels of release run 2 hold these limits. npe_partition route 6 was
+built and timed with them. pawnee_npe route 5 ends its flow with no slew or
+capacitance violator on its extracted database, and sign-off's electrical
+check passes in both modes at every corner, with no partition pin over its
+limit. The heaviest partition output is ``spk_neuron[3]`` of partition 6, at
+13.73 fF at SS and 13.89 fF at FF.
 
 Clocks
 ------
@@ -156,15 +160,18 @@ Clocks
 clock       func      shift     setup        hold         engine arrival        partition arrival
                                 uncertainty  uncertainty  SS / TT / FF (ps)     SS / TT / FF (ps)
 =========== ========= ========= ============ ============ ===================== =====================
-clk_core    1.00 ns   10 ns     30 ps        10 ps        405.9 / 307.4 / 252.0 234.7 / 175.5 / 143.1
-clk_noc     1.25 ns   10 ns     25 ps        10 ps        202.8 / 150.2 / 121.7 n/a
+clk_core    1.00 ns   10 ns     30 ps        10 ps        398.7 / 301.4 / 246.5 233.5 / 174.4 / 141.9
+clk_noc     1.25 ns   10 ns     25 ps        10 ps        209.1 / 156.8 / 128.3 n/a
 =========== ========= ========= ============ ============ ===================== =====================
 
 The arrivals are the mean clock arrival at the registers from the clock pin,
-from the sign-off runs of pawnee_npe route 3 and npe_partition route 4. The
-engine's ``clk_core`` arrival includes the partitions' own trees. Sign-off
-read a skew of 21.5 ps in the engine and 48.9 ps in the partition, and
-clock-pin slews of 39.9 ps and 44.7 ps at TT.
+as sign-off reported them for pawnee_npe route 5 and npe_partition route 6 in
+release run 2. They are the same in both modes. The engine's ``clk_core``
+arrival includes the partitions' own trees. Sign-off gives the skew and the
+clock-pin slew for one corner each. The skew is read at SS, as the spread of
+the ``clk_core`` register arrivals, and is 40.8 ps in the engine and 48.8 ps
+in the partition. The worst clock-pin slew is read at TT, and is 39.1 ps in
+the engine and 53.9 ps in the partition.
 
 The two clocks are asynchronous and need no balancing against each other.
 Every path between them ends on a two-stage synchronizer or on a FIFO word
@@ -233,9 +240,9 @@ chain clock    flops  inverting path
 ===== ======== ====== ========= ========================================
 
 The counts are those of the scan-shift bench on the final netlists of
-pawnee_npe route 3 and npe_partition route 4, in which every bit arrived
-after its chain's length. Within a partition, chain 0 inverts and chains 1
-to 3 do not.
+pawnee_npe route 5 and npe_partition route 6 in release run 2, in which
+every bit arrived after its chain's length. Within a partition, chain 0
+inverts and chains 1 to 3 do not.
 
 Both clocks shift at 10 ns (100 MHz), so a full load of the longest chain
 takes 6,496 cycles, or 65.0 us. While ``scan_en`` is high the SRAMs are
@@ -290,21 +297,22 @@ VSS   97    26.14, every 43.2 um, 15 columns  37.5 to 287.5 every 50 um in
 ===== ===== ================================= ================================
 
 Power is taken at TT on the sign-off workload, 64.5 us of the bench on the
-final netlist, and the static drop at that power:
+final netlist, and the static drop at that power. Every figure is from
+release run 2:
 
 ============= ================= ========= ================ ================ =====
 level         run               power     VDD drop         VSS drop         limit
 ============= ================= ========= ================ ================ =====
-npe_partition route 4           31.5 mW   0.36% (2.51 mV)  0.33% (2.28 mV)  1%
-pawnee_npe    route 3           254.1 mW  1.10% (7.72 mV)  1.04% (7.29 mV)  2%
-both levels   sum of the above            1.46%            1.37%            3%
+npe_partition route 6           31.5 mW   0.44% (3.09 mV)  0.42% (2.96 mV)  1%
+pawnee_npe    route 5           254.6 mW  1.11% (7.74 mV)  1.04% (7.31 mV)  2%
+both levels   sum of the above            1.55%            1.47%            3%
 ============= ================= ========= ================ ================ =====
 
-The engine's figure counts each partition at its own 31.5 mW, so 251.8 mW is
+The engine's figure counts each partition at its own 31.5 mW, so 252.3 mW is
 the partitions' and 2.3 mW the spine's. The SRAM macros draw 22.5 mW of each
 partition's 31.5 mW. At the engine level the worst drops lie inside the
-north partitions 4 and 7. Inside the partition they lie at (61.0, 97.5) um,
-at the head of the channel between slots 10 and 11.
+north partitions 4 and 7. Inside the partition they lie at (61.0, 89.9) um,
+near the north end of the channel between slots 10 and 11.
 
 Views
 -----
@@ -356,19 +364,29 @@ from a flat database, so they are estimates too.
 Open items
 ----------
 
-These stand in the project's pending list, with their causes:
+One item stands in the project's pending list, and the flat timing has left
+it:
 
-- **Flat timing.** The project's timing of both levels together
-  (``make signoff-flat-timing`` on pawnee_npe route 3 with npe_partition
-  route 4) misses setup by 34.3 ps at SS in func mode, on two clock-gate
-  enables inside partition 4 behind ``spk_ready``. Hold is met by 6.0 ps at
-  FF. The spine drives the pin through a BUFx2 with a slow edge. The
-  partition pin budgets above are the fix, and no signed-off run holds them
-  yet.
-- **RC correlation.** In npe_partition route 4, 487 of the 1,000 worst setup
-  endpoints (48.7%) lie within 15 ps of their extracted slack at global route,
-  against the 90% required. Sign-off times the extracted database, so this
-  concerns the flow's own estimates only.
+- **RC correlation.** In npe_partition route 6, 596 of the 1,000 worst setup
+  endpoints (59.6%) of the functional mode lie within 15 ps of their
+  extracted slack at global route, against the 90% required. The slot macros'
+  short input nets read pessimistic in the estimate. The best of four
+  attempts at the estimate, which takes the nets under 5 um from their
+  Steiner tree, put 769 of route 4's endpoints within 15 ps. Sign-off
+  times the extracted database, so this concerns the flow's own estimates
+  only.
+- **Flat timing, closed.** The project's timing of both levels together
+  (``make signoff-flat-timing``) passes in all six sessions of both release
+  runs, where pawnee_npe route 3 with npe_partition route 4 missed setup by
+  34.3 ps at SS. The partition pin budgets above closed it. The worst paths
+  in func mode lie inside the partitions:
+
+  ============= ========== ============= ============= ============
+  run           pawnee_npe npe_partition setup WNS, SS hold WNS, FF
+  ============= ========== ============= ============= ============
+  release run 1 route 4    route 6       +23.2 ps      +5.7 ps
+  release run 2 route 5    route 6       +23.2 ps      +5.7 ps
+  ============= ========== ============= ============= ============
 
 Pin positions
 -------------

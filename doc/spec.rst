@@ -740,6 +740,33 @@ Hold is repaired at FF to 20 ps. The tree stage reached +17.8 ps and the
 global-route stage +13.0 ps, short of that margin, and the final stage read
 +5.7 ps at FF on the extracted partition.
 
+Known weaknesses
+----------------
+
+- The RC correlation above is not met, after four attempts.
+- Hold at FF is thin at the partition's ports. Sign-off reads +0.5 ps on
+  ``rst_n`` of the partition, timed from the mean clock arrival with no
+  outside delay, and the flat timing of both levels, which launches it from
+  the spine's register, reads +5.7 ps.
+- The four-state check is optimistic wherever the RTL branches on an unknown.
+  Its power-up part, six register fills that must give the same port and
+  memory trace, caught 13 of 15 registers taken out of their reset on
+  scratch copies. The resets of ``read_valid`` and ``above`` can be removed
+  unseen, and some removed resets show under one fill only.
+- The partition's mutant draw is caught at 26 of 30 against an 85% bar, and
+  the catches of the newest bench steps rest on one seed of the corners run.
+- The ECO stage plans its repair on the estimate, so a pin over its limit on
+  the extraction alone can stay over after its route. The tree stage's
+  capacitance margin keeps the top's partition outputs clear of that case.
+- Every timing exception is listed with its reason in the constraints. Inside
+  one clock there are two kinds. ``scan_en`` is held constant by case
+  analysis in the sign-off modes, which the engine's bench backs by failing
+  if ``scan_en`` rises in a functional run. The flows give paths from
+  ``scan_en`` two core cycles, which the scan-shift bench backs by failing on
+  any change of ``scan_en`` less than 2 ns ahead of a clock edge. Between the
+  two clocks, and from the asynchronous reset pins, paths are bounded to one
+  core period with no hold check.
+
 Slot pipeline model check
 -------------------------
 

@@ -26,6 +26,9 @@ pawnee_npe route 1           026214c  GDS, sign-off +23.3    0.0      +8.4    0 
 pawnee_npe grt 2             27c8cc5  global route  +55.8    0.0      +14.8   0        n/a   1,826.6
 pawnee_npe route 2           27c8cc5  GDS, sign-off +40.5    0.0      +9.1    0        1     1,826.6
 pawnee_npe route 3           0a1e0bf  GDS, sign-off +34.8    0.0      +4.2    0        0     1,874.4
+npe_partition route 6        0b89c16  GDS, sign-off +21.1    0.0      +0.5    0        0     3,292.5
+pawnee_npe route 4           0b89c16  GDS, sign-off +33.3    0.0      +2.0    0        0     2,026.9
+pawnee_npe route 5           bc83fe3  GDS, sign-off +29.9    0.0      +7.9    0        0     2,031.0
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -67,6 +70,17 @@ Notes on the rows:
   only on pending rows that no longer failed, and the second gave SIGNOFF
   PASS; the project's flat timing of both levels still misses by 34.3 ps at
   SS (pawnee_npe_route_3.rst).
+- npe_partition route 6 and pawnee_npe route 4 are release run 1, a clean
+  ``make signoff`` from an empty build folder at 0b89c16, with the partition
+  pin budgets and the functional-mode endpoint tables. The partition gave
+  SIGNOFF PASS and met every setup margin, the flat timing of both levels
+  passed in all six sessions, and the top failed sign-off on one partition
+  output 1.07 fF over its 15 fF budget and on its recorded cell area
+  (release_1.rst).
+- pawnee_npe route 5 is release run 2, ``make signoff`` on route 6 with the
+  top rebuilt from its tree stage, whose repair keeps 20% of capacitance in
+  hand (bc83fe3; sign-off steps at 8a80175). Both levels gave SIGNOFF PASS.
+  It is the release 1.0 database (release_1.rst).
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,

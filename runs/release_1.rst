@@ -65,3 +65,73 @@ from the spine's register, reads +5.7 ps of hold at FF.
 
 Top figures (pawnee_npe route 4, sign-off): setup +33.3 ps at SS, hold
 +2.0 ps at FF, 254.6 mW, IR 1.11% on VDD, 12,748 cells, mutants 28 of 30.
+
+Run 2: the top from its tree stage, at bc83fe3
+----------------------------------------------
+
+Release run 2 is ``make signoff`` in a fresh clone of bc83fe3 whose build
+folder was a copy of run 1's, without its sign-off outputs. The only flow
+change from 0b89c16 is the top's tree stage, which now repairs capacitance
+with 20% in hand, so the content stamps left the partition, its views and the
+top through placement as run 1 built them, and make rebuilt the top from the
+tree stage. The partition database is therefore run 1's route 6, from an
+empty build folder. Before the sign-off steps began, the clone was brought to
+8a80175, which changes only runs/signoff.csv (the top's recorded figures of
+run 1), signoff/pending and documents, so the sign-off command and the
+project's checks ran at 8a80175. The run took 2 h 27 min (top 89 min, sign-off of the partition 9 min and
+of the top 31 min, own checks 17 min).
+
+Its summary::
+
+    build-npe_partition  pass       2 s  build npe_partition: PASS, build/npe_partition/6_final.gds
+    correlation          open      36 s  correlation: FAIL, 59.6% of the endpoints within 15 ps
+    margins              pass       2 s  margins: PASS, each margin met at its checkpoint and above the 90th percentile of the loss after it
+    build-pawnee_npe     pass    5346 s  build pawnee_npe: PASS, build/pawnee_npe/6_final.gds
+    run-npe_partition    pass     567 s  SIGNOFF PASS npe_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    run-pawnee_npe       pass    1848 s  SIGNOFF PASS pawnee_npe: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    scan-npe_partition   pass      60 s  scan_shift npe_partition: PASS, 4 chains, every bit arrived after its chain's length (build/signoff/npe_partition/layout/final.v)
+    scan-pawnee_npe      pass     303 s  scan_shift pawnee_npe: PASS, 6 chains, every bit arrived after its chain's length (build/signoff/pawnee_npe/layout/final.v)
+    xcheck               pass      46 s  xcheck: PASS, 2585 samples of 27 control outputs known over 1476 core cycles, step of 537 cycles; 6 register fills gave the same 2853-line port and memory trace
+    vt-npe_partition     pass       1 s  vt_mix npe_partition: PASS, SLVT 12.2% of 26258 cells, limit 32%
+    vt-pawnee_npe        pass       1 s  vt_mix pawnee_npe: PASS, SLVT 0.8% of 12773 cells, limit 32%
+    utilization          pass       0 s  utilization: PASS, 56.2% of the core in 6_final.odb, target 56% (52% to 57%)
+    flat-timing          pass     464 s  flat_timing: PASS, setup and hold met in 6 sessions
+    ir-total             pass       0 s  ir_total: PASS, worst rail 1.547% of the supply, limit 3%
+    clock-tree           pass     162 s  clock_tree: PASS, every session
+    make signoff: OPEN, 1 of 15 steps fail only on items listed in signoff/pending
+
+The partition and the top give SIGNOFF PASS, and the only step left open is
+the RC correlation, which stands in signoff/pending. The flat timing of both
+levels:
+
+=============== ============== ============== ============== ==============
+session         setup WNS, SS  hold WNS, SS   setup WNS, FF  hold WNS, FF
+=============== ============== ============== ============== ==============
+func            +23.2 ps       +43.7 ps       +359.1 ps      +5.7 ps
+shift           +362.1 ps      +43.7 ps       +633.9 ps      +5.7 ps
+=============== ============== ============== ============== ==============
+
+
+The tree stage of the top repaired 30 capacitance violations with 31
+buffers, and the final stage of route 5 reads no slew or capacitance pin over
+its limit. The ECO stage found nothing to repair in either run.
+
+============================ ============ ============ ============
+figure                       route 4      route 5      limit
+============================ ============ ============ ============
+setup WNS at SS              +33.3 ps     +29.9 ps     0
+hold WNS at FF               +2.0 ps      +7.9 ps      0
+partition outputs over 15 fF 1            0            0
+cells                        12,748       12,773
+cell area                    2,026.9 um2  2,031.0 um2
+power at TT                  254.6 mW     254.6 mW
+IR drop, VDD                 1.11%        1.11%        2%
+============================ ============ ============ ============
+
+Release bars
+------------
+
+``signoff run signoff/LEVEL.toml --release`` was run from the project's
+checkout at @HEAD@ on run 2's build folder, where the lock is compared:
+
+@RELEASE_LINES@

@@ -10,68 +10,154 @@ configuration to the partitions along a central spine, and merges their
 spikes into a 32-bit stream back to the network. It is built on ASAP7 at
 1.0 GHz with the project's own Yosys and OpenROAD flow.
 
-<img src="runs/img/pawnee_npe_final.png" width="480" alt="routed top level: eight partitions on a central spine">
+<img src="doc/generated/pawnee_npe_layout.png" width="640" alt="pawnee_npe route 5: the eight partitions, the spine's cell area and its track use">
 
-The engine is **not signed off**. Both levels pass the sign-off command:
-the partition's route 4 and the top's route 3 each give SIGNOFF PASS. The
-project's own flat timing across both levels misses setup by 34.3 ps at SS,
-where the spine drives a partition input with a slower edge than the
-partition was signed off with, and the partition's RC correlation misses the
-flow requirement (49% of the endpoints within 15 ps, against 90%). Both stand
-in `signoff/pending` with their figures and causes.
+Release 1.0
+-----------
 
-RTL freeze is declared at d60472b: the RTL has not changed since, and a
-change needs a reason from a report, a review or a failing test.
+Release 1.0 is declared at 8a80175, whose `make signoff` run (release
+run 2, runs/release_1.rst) gave the figures below. Both levels pass the
+sign-off command, and every check of the project's own passes: scan shift
+through every chain, the four-state and power-up run, SLVT share,
+utilization, flat timing of both levels at every corner and mode, the IR sum
+and the clock tree. Every stage margin of the partition was met at its
+checkpoint.
+
+One flow requirement is open. The partition's RC correlation puts 596 of
+the 1,000 worst endpoints within 15 ps of their global-route estimate,
+against 900, after four attempts. It stands in `signoff/pending`, so
+`signoff run --release` gives @RELEASE_VERDICT@. Sign-off times the extracted
+layout, so the open item concerns the flow's own estimates only.
+
+Release run 2 rebuilt the top from its tree stage on the partition of release
+run 1, a clean build from an empty build folder at 0b89c16; the partition's
+flow inputs are the same at both commits, so make did not rebuild it. Release
+run 1 itself failed the top's sign-off on one partition output 1.07 fF over
+its load budget, which the tree stage's capacitance margin fixed.
+
+RTL freeze is declared at d60472b: the RTL has not changed since.
 
 Targets and results
 -------------------
 
+All figures are from release run 2 (npe_partition route 6, pawnee_npe route
+5) unless the run column names another.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz | partition: setup +7.8 ps at SS, hold +6.0 ps at FF; top on the partition's views: setup +34.8 ps at SS, hold +4.2 ps at FF; flat across both levels: setup -34.3 ps at SS, hold +6.0 ps at FF | npe_partition route 4, pawnee_npe route 3, make signoff-flat-timing |
-| NoC clock | 800 MHz | met in the top's sign-off timing (clk_noc paths inside the +34.8 ps above) | pawnee_npe route 3 |
-| tick to done | 550 core cycles | 548 | bench workload, signoff --only bench |
+| core clock, SS 0.63 V 100 C | 1.0 GHz | partition: setup +21.1 ps at SS, hold +0.5 ps at FF; top: setup +29.9 ps at SS, hold +7.9 ps at FF; flat across both levels: setup +23.2 ps at SS, hold +5.7 ps at FF, six corner and mode sessions pass | sign-off command, scripts/flat_timing.tcl |
+| NoC clock | 800 MHz | met in the top's sign-off timing | sign-off command |
+| tick to done | 550 core cycles | 548 | bench workload |
 | one partition's event rate | 2.01 core cycles an event | 1.987 | bench workload |
 | event lead over a tick | 14 core cycles | 3 | bench workload |
-| partition utilization | 56% | 56.0% | npe_partition route 4, scripts/utilization.tcl |
-| SLVT share | at most 32% a level | partition 12.3%, top 1.0% | scripts/vt_mix.tcl, npe_partition route 4 and pawnee_npe route 3 |
-| partition cells | about 27,000 | 21,514 synthesized, 25,859 routed | npe_partition route 4 |
-| top cells | about 14,000 | 7,504 synthesized, 11,355 routed (with hold and tree buffers) | pawnee_npe route 3 |
-| floorplan, pins, macro orientation, scan chains, routing layers | as specified | all met | make check-targets |
-| static IR drop | 3% a rail (partition 1%, top 2%) | partition 0.36%, top 1.10%, sum 1.46% (VDD) | sign-off ir on npe_partition route 4 and pawnee_npe route 3, scripts/ir_total.py |
-| scan | full scan, chains by clock domain | 4 chains in the partition and 6 at the top shift clean on the final netlists | scripts/scan_shift.sh on npe_partition route 4 and pawnee_npe route 3 |
-| RC correlation | 15 ps for 90% of 1,000 endpoints | 48.7% (487 of 1,000) | runs/npe_partition_correlation.rst |
-| outline | 56% utilization | partition 152.604 x 140.4 um (21,425.6 um2), die 651.132 x 325.62 um (212,021.6 um2) | npe_partition route 4 |
+| partition utilization | 56% | 56.2% | scripts/utilization.tcl |
+| SLVT share | at most 32% a level | partition 12.2%, top 0.8% | scripts/vt_mix.tcl |
+| partition cells | about 27,000 | 21,514 synthesized, 26,258 routed | sign-off command |
+| top cells | about 14,000 | 7,504 synthesized, 12,773 routed | sign-off command |
+| static IR drop | 3% a rail (partition 1%, top 2%) | partition 0.44%, top 1.11%, sum 1.55% (VDD) | sign-off command, scripts/ir_total.py |
+| power at TT on the workload | none | partition 31.5 mW, engine 254.6 mW | sign-off command |
+| scan | full scan, chains by clock domain | 4 chains in the partition and 6 at the top shift clean on the final netlists | scripts/scan_shift.sh |
+| stage margins | met at each checkpoint, above the loss after it | placement 30 ps (+44.8), tree 30 ps (+37.2), global route 25 ps (+35.7) | make margins-npe_partition |
+| RC correlation | 15 ps for 90% of 1,000 endpoints | 59.6% (596 of 1,000); open | make correlate-npe_partition |
+| outline | 56% utilization | partition 152.604 x 140.4 um (21,425.6 um2), die 651.132 x 325.62 um (212,021.6 um2) | sign-off goals |
 
-Figures from placement use ideal clocks, and the top's rest on the
-partition's views, so they are estimates. The SRAM macros have a single typical timing
-view, so every figure that crosses a macro rests on it.
+The SRAM macros have a single typical timing view, derated by 10%, so every
+figure that crosses a macro rests on it, and the top's figures rest on the
+partition's views.
+
+Known weaknesses
+----------------
+
+- The partition's RC correlation misses the requirement (596 of 1,000 within
+  15 ps). The estimate's pin-to-gcell stubs read the slot macros' short input
+  nets pessimistic. Estimating the nets under 5 um from their Steiner tree
+  reached 769 of 1,000 on route 4, and the long nets' layer capacitance is
+  the next cause (runs/npe_partition_correlation.rst).
+- Hold at FF is thin at the partition's ports: +0.5 ps on `rst_n`, timed from
+  the mean clock arrival with no outside delay. The flat timing, with the
+  spine's real launch, reads +5.7 ps. The partition's hold margin of 20 ps
+  was not met at its tree (+17.8 ps) and global-route (+13.0 ps) checkpoints.
+- The four-state check is optimistic wherever the RTL branches on an unknown.
+  Its power-up part catches 13 of 15 registers taken out of their reset on
+  scratch copies; `read_valid` and `above` are not caught, and some removed
+  resets show only under one of the six fills (runs/xcheck.rst).
+- The partition's mutant draw is caught at 26 of 30 against an 85% bar, with
+  no margin, and the catches of the newest bench steps rest on one seed of the
+  corners run. The four survivors cannot be seen at any port
+  (runs/bench_mutants.rst).
+- The ECO stage (flow/eco.tcl) plans its repair on the estimate, so a pin
+  over its limit only on the extraction can stay over after its route. Shown
+  on route 3 with the pin budgets, it inserted 421 buffers, routed 1,243 nets
+  again to 0 router violations, and left 4 capacitance and 2 slew pins over,
+  and the router's repair passes moved 285 nets it had not stripped
+  (runs/pawnee_npe_eco.rst). It had no work in either release run.
+- The timing exceptions, each with its reason in the constraints:
+  - `scan_en` is held by case analysis in both sign-off modes, low in func and
+    high in shift. The engine's bench fails if `scan_en` rises in a
+    functional run.
+  - The flows of both levels give paths from `scan_en` two core cycles (and
+    the top two core cycles into the clk_noc flops). The scan-shift bench
+    fails on any change of `scan_en` less than 2 ns ahead of a clock edge.
+  - Paths between clk_core and clk_noc are bounded to one core period with no
+    hold check. Each ends on a two-stage synchronizer or a FIFO word held for
+    two reader cycles, which sign-off's crossing check passes.
+  - The asynchronous reset pins are bounded to one core period to their
+    synchronizers, with no hold check.
 
 Building
 --------
 
 The project needs Yosys (with read_slang), OpenROAD, OpenSTA, Verilator,
-Icarus Verilog, Python 3, the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`, and the sign-off command `signoff`, which judges every level.
-`make model` also needs the Debian package rumur.
+Icarus Verilog, KLayout, Python 3, the ASAP7 platform of OpenROAD-flow-scripts
+under `$FLOW_HOME`, and the sign-off command `signoff`, which judges every
+level. `make model` also needs the Debian package rumur.
 
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks (`.ci/run`): model tests, unit benches, bench and mutants, the partition through placement, early sign-off of both levels, floorplan and scan targets |
 | `make test` | bench, unit benches and model tests |
 | `make bench` | every run of the top-level testbench |
-| `make place-npe_partition`, `make place-pawnee_npe` | a level through placement |
+| `make final-npe_partition`, `make final-pawnee_npe` | a level to its routed database and GDS |
+| `make correlate-npe_partition`, `make margins-npe_partition` | the RC correlation and stage margins of the routed partition |
 | `make check-targets` | floorplan and scan targets of the placed levels |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (scan shift, four-state, SLVT, utilization, flat timing, IR sum, clock tree); hours |
+| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each, and the project's own checks; about 3 hours from an empty build folder at 8 threads |
+| `make handoff` | the hand-off views of both levels into build/handoff |
+| `make doc-pins`, `make doc-pictures` | the pin tables and layout pictures of the integration notes |
 | `make model` | Murphi model check of the slot pipeline |
 
 The test command is `make ci`.
+
+Hand-off views
+--------------
+
+`make handoff` builds the views of both levels for their users into
+`build/handoff`, from the final databases and the sign-off outputs
+(`SIGNOFF_OUT_npe_partition` and `SIGNOFF_OUT_pawnee_npe`, by default
+`build/signoff/LEVEL`). It reruns no flow stage when the databases are current.
+
+| view | files per level |
+|---|---|
+| GDS | LEVEL.gds, the top's with the partition's layout merged |
+| LEF | LEVEL.lef, abstract with pins, obstructions and supply pins |
+| Liberty | LEVEL_{SS,TT,FF}.lib, one corner a session |
+| netlist | LEVEL.v without supply pins, LEVEL.pg.v with them |
+| SPEF | LEVEL_{SS,TT,FF}.spef, sign-off's extraction |
+| SDC | LEVEL_{func,shift}_{SS,TT,FF}.sdc, standalone |
+
+The SDC files hold every port budget as a number relative to the clock, taken
+from the clock arrival at the reference register at that corner, so there is
+one file a corner. Each is timed again on its own and must give the slacks of
+the mode's constraints. Every Liberty view is read back in OpenSTA and every
+LEF in OpenROAD, and the merged GDS is held to the partition's own. LVS
+compares the GDS with the database, not with a netlist. The kit has no layout
+for the fakeram macros, whose cells stay empty in both GDS files.
 
 Documents
 ---------
 
 - `doc/spec.rst`: the specification, with formats, pipeline, resets, budgets,
-  floorplan and clocking.
+  floorplan, clocking and the flow requirements.
 - `doc/interface.rst`: what is seen at the ports, for verification.
+- `doc/integration.rst`: the block's notes to chip integration.
 - `doc/design_review.rst`: the review of the plan and the tests that cover it.
 - `runs/README.rst`: the table of runs and their records.
