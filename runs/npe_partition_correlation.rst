@@ -533,3 +533,32 @@ Run 1, repaired to 5 ps, read +2.4 ps at global route, -4.1 ps extracted in the
 final stage and -8.0 ps in sign-off's timing (``hold/func/FF``, 18 endpoints,
 all on slot macro write data). A partition also reads a few ps worse inside the
 top than alone.
+
+Route 6, the release partition
+------------------------------
+
+Route 6 is the partition of both release runs, built by the clean ``make
+signoff`` at 0b89c16 with the functional-mode endpoint tables and the margins
+of the stage margins record. ``make correlate-npe_partition`` on it, in the
+functional mode at the global-route stage's corners, gives::
+
+    mode func (scan_en low), corners slow fast, worst setup endpoints of clk_core by extracted slack
+    endpoints 1000
+    within_15_ps 596
+    within_pct 59.6
+    mean_difference_ps -0.2
+    median_difference_ps -2.3
+    p90_abs_difference_ps 26.5
+    max_abs_difference_ps 108.2
+    worst_extracted_ps 21.1
+    worst_global_route_ps 35.7
+    # group endpoints within_15_ps mean_ps p90_abs_ps
+    group clock_gate_enable 27 15 +22.2 62.7
+    group flop_D 409 301 +6.2 24.1
+    group macro_input 564 280 -6.0 26.5
+
+The flow's estimate was not changed for route 6, so the fourth attempt's
+short-net estimate was not measured on it. The slot macros' inputs are still
+the largest group and the least well estimated, and the clock-gate enables
+read 22 ps optimistic on average. The requirement stays open with this
+figure in signoff/pending.

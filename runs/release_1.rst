@@ -132,6 +132,22 @@ Release bars
 ------------
 
 ``signoff run signoff/LEVEL.toml --release`` was run from the project's
-checkout at @HEAD@ on run 2's build folder, where the lock is compared:
+checkout at 72efa7e, with the README and specification edits of 1382904 in
+its work tree, on run 2's build folder, where the lock is compared. Its flow,
+constraints, RTL and sign-off files equal 8a80175's::
 
-@RELEASE_LINES@
+    SIGNOFF PASS npe_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pawnee_npe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars pass on both levels. The sign-off command does not judge
+the flow's RC correlation, the one item in signoff/pending, so it does not
+hold the release back; ``make signoff`` reports it as open.
+
+Hand-off views
+--------------
+
+``make handoff`` at 1382904, in a fresh clone given a copy of run 2's build
+folder without the release outputs, took 3 min 15 s at ``-j2``. It ran no
+flow stage (the stages' time logs were unchanged), every Liberty and LEF read
+back, and each of the twelve standalone SDC files gave the slacks of its
+mode's constraints (144 rows on the partition, 236 on the top).

@@ -25,9 +25,12 @@ checkpoint.
 
 One flow requirement is open. The partition's RC correlation puts 596 of
 the 1,000 worst endpoints within 15 ps of their global-route estimate,
-against 900, after four attempts. It stands in `signoff/pending`, so
-`signoff run --release` gives @RELEASE_VERDICT@. Sign-off times the extracted
-layout, so the open item concerns the flow's own estimates only.
+against 900, after four attempts. It stands in `signoff/pending`, and `make signoff`
+reports it as open. The sign-off command does not judge this flow
+requirement, so `signoff run --release` gives SIGNOFF PASS on both levels,
+with the lock compared (29 checks on the partition, 30 on the top). Sign-off
+times the extracted layout, so the open item concerns the flow's own
+estimates only.
 
 Release run 2 rebuilt the top from its tree stage on the partition of release
 run 1, a clean build from an empty build folder at 0b89c16; the partition's
