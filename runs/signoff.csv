@@ -4,33 +4,33 @@ npe_partition,bench_event_latency_cycles,3
 npe_partition,bench_power_from_ns,18695
 npe_partition,bench_power_to_ns,29581
 npe_partition,bench_timestep_cycles,548
-npe_partition,cell_area_um2,3248.56
+npe_partition,cell_area_um2,3292.51
 npe_partition,core_area_um2,21110.3
 npe_partition,die_area_um2,21425.6
 npe_partition,excepted_endpoints,0
 npe_partition,exceptions,2
-npe_partition,hold_slack_ns,0.005979
+npe_partition,hold_slack_ns,0.000477
 npe_partition,period_ns,1
-npe_partition,power_mw,31.4753
-npe_partition,setup_slack_ns,0.007798
+npe_partition,power_mw,31.5355
+npe_partition,setup_slack_ns,0.021088
 npe_partition,synth_cells,21514
 npe_partition,timed_endpoints,15038
-npe_partition,wire_length_um,161384
+npe_partition,wire_length_um,161509
 pawnee_npe,bench_event_cycles,1.987
 pawnee_npe,bench_event_latency_cycles,3
 pawnee_npe,bench_power_from_ns,18695
 pawnee_npe,bench_power_to_ns,29581
 pawnee_npe,bench_timestep_cycles,548
-pawnee_npe,cell_area_um2,2026.91
+pawnee_npe,cell_area_um2,2030.98
 pawnee_npe,core_area_um2,210968
 pawnee_npe,die_area_um2,212022
 pawnee_npe,excepted_endpoints,548
 pawnee_npe,exceptions,8
-pawnee_npe,hold_slack_ns,0.0042
+pawnee_npe,hold_slack_ns,0.007911
 pawnee_npe,max_delays_ns,1
 pawnee_npe,period_ns,1
-pawnee_npe,power_mw,254.085
-pawnee_npe,setup_slack_ns,0.034756
+pawnee_npe,power_mw,254.611
+pawnee_npe,setup_slack_ns,0.029896
 pawnee_npe,synth_cells,7504
 pawnee_npe,timed_endpoints,12248
-pawnee_npe,wire_length_um,137250
+pawnee_npe,wire_length_um,137240
