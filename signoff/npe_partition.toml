@@ -24,7 +24,8 @@ name = "shift"
 sdc = ["constraints/npe_partition_shift.sdc"]
 
 # Port budgets: the top level keeps 30% of the period for its spine stage and
-# wire, and 20% on the scan ports.
+# wire, and 20% on the scan ports. The load is the output load budget of the
+# specification's section "Partition pin budgets" (15 fF), which the SDC sets.
 [[timing.port]]
 name = ["scan_en", "scan_in", "scan_out"]
 modes = ["func", "shift"]
@@ -37,7 +38,7 @@ modes = ["func", "shift"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
+load_ff = 15.0
 
 [[inserted]]
 hold = { scan_en = 0 }
