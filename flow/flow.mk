@@ -88,7 +88,7 @@ $(1)_ENV = TECH_SETUP=$(TECH_SETUP) TOP=$$($(1)_TOP) LEVEL_DIR=$$($(1)_DIR) \
 $(1)_OPENROAD_INPUTS = $(TECH_SETUP) $(TECH_DIR)/rc.tcl flow/load.tcl flow/layers.tcl $$($(1)_SDC) /opt/signoff/sdc.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) early-$(1) cts-$(1) grt-$(1) route-$(1) \
-  fill-$(1) final-$(1) correlate-$(1) margins-$(1) image-$(1)
+  fill-$(1) final-$(1) correlate-$(1) correlate-short-$(1) margins-$(1) image-$(1)
 synth-$(1): $$($(1)_DIR)/1_synth.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 pdn-$(1): $$($(1)_DIR)/3_pdn.odb
@@ -200,6 +200,24 @@ correlate-$(1): $$($(1)_DIR)/reports/correlation_endpoints.txt
 	@cat $$($(1)_DIR)/reports/correlation.txt
 	@awk '/^within_pct/ { exit !($$$$2 >= $(CORRELATION_TARGET_PCT)) }' $$($(1)_DIR)/reports/correlation.txt \
 	  || { echo "correlation: under $(CORRELATION_TARGET_PCT)% of the endpoints within $(CORRELATION_BOUND_PS) ps"; exit 1; }
+
+# The same correlation against the global-route estimate with the nets under
+# 5 um estimated from their Steiner tree (flow/short_nets.tcl). The flow's
+# estimate is unchanged; the reports go to short_nets/ of the level.
+$$($(1)_DIR)/short_nets/grt_endpoints.txt: $$($(1)_DIR)/5_2_grt.odb flow/short_nets.tcl flow/endpoints.tcl
+	$$(call run_stage,short_nets,$$($(1)_ENV) CORNERS="slow fast" INPUT=$$($(1)_DIR)/5_2_grt.odb \
+	  OUT_DIR=$$($(1)_DIR)/short_nets SPAN_UM=5 $(OPENROAD) -no_init -no_splash -exit flow/short_nets.tcl)
+	cmp -s $$($(1)_DIR)/short_nets/grt_guides_endpoints.txt $$($(1)_DIR)/reports/grt_endpoints.txt \
+	  || { echo "short_nets: the saved guides do not give the stage's own table"; rm -f $$@; exit 1; }
+
+$$($(1)_DIR)/short_nets/reports/correlation_endpoints.txt: $$($(1)_DIR)/5_4_route.odb \
+    $$($(1)_DIR)/short_nets/grt_endpoints.txt flow/correlate.tcl
+	$$(call run_stage,correlate,$$($(1)_ENV) LEVEL_DIR=$$($(1)_DIR)/short_nets CORNERS="slow fast" \
+	  INPUT=$$($(1)_DIR)/5_4_route.odb ESTIMATE=$$($(1)_DIR)/short_nets/grt_endpoints.txt \
+	  ENDPOINTS=$(CORRELATION_ENDPOINTS) BOUND_PS=$(CORRELATION_BOUND_PS) $(OPENROAD) -no_init -no_splash -exit flow/correlate.tcl)
+
+correlate-short-$(1): $$($(1)_DIR)/short_nets/reports/correlation_endpoints.txt
+	@cat $$($(1)_DIR)/short_nets/reports/correlation.txt
 
 # Slack lost from each checkpoint to the next, which sets the stage margins.
 margins-$(1): $$($(1)_DIR)/reports/correlation_endpoints.txt flow/margins.tcl
