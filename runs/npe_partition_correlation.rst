@@ -557,8 +557,44 @@ functional mode at the global-route stage's corners, gives::
     group flop_D 409 301 +6.2 24.1
     group macro_input 564 280 -6.0 26.5
 
-The flow's estimate was not changed for route 6, so the fourth attempt's
-short-net estimate was not measured on it. The slot macros' inputs are still
-the largest group and the least well estimated, and the clock-gate enables
-read 22 ps optimistic on average. The requirement stays open with this
-figure in signoff/pending.
+The slot macros' inputs are the largest group and the least well estimated,
+and the clock-gate enables read 22 ps optimistic on average.
+
+The fourth attempt on route 6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's estimate was not changed for route 6. ``make
+correlate-short-npe_partition`` measures the fourth attempt on it without a
+rebuild: flow/short_nets.tcl reads the global-route checkpoint, estimates
+every net from its saved guides as the stage does, and then estimates the
+signal nets whose pins span under 5 um again from their Steiner tree;
+flow/correlate.tcl then holds the routed database to that table. The target
+stops unless the saved guides give the stage's own table byte for byte; with
+one slack of the stage's table changed, it stopped there. On a copy of the
+partition folder of release run 3 (route 6, built at f09ade5 from an empty
+build folder), with the target at 488f849, the saved guides gave the stage's table, 22,005 nets were estimated again,
+and the worst estimated slack moved from +35.7 to +43.3 ps::
+
+    mode func (scan_en low), corners slow fast, worst setup endpoints of clk_core by extracted slack
+    endpoints 1000
+    within_15_ps 752
+    within_pct 75.2
+    mean_difference_ps +9.2
+    median_difference_ps +6.6
+    p90_abs_difference_ps 28.8
+    max_abs_difference_ps 110.3
+    worst_extracted_ps 21.1
+    worst_global_route_ps 43.3
+    # group endpoints within_15_ps mean_ps p90_abs_ps
+    group clock_gate_enable 27 14 +24.4 60.0
+    group flop_D 409 246 +15.1 31.5
+    group macro_input 564 492 +4.2 18.0
+
+As on route 4, the short nets take most of the slot macros' pessimism away
+(280 to 492 of 564 endpoints within 15 ps, mean -6.0 to +4.2 ps), and the
+register data pins read more optimistic (301 to 246 within 15 ps, mean +6.2
+to +15.1 ps), through the long nets' layer capacitance that the second
+scales set low. The figure, 752 of 1,000, stays short of 900, so the flow
+keeps its estimate and the requirement stays open in signoff/pending with
+the flow's figure, 596. The clock-gate enables are not moved by either
+estimate.
