@@ -714,8 +714,10 @@ not met: 596 endpoints lie within 15 ps. The slot macros' inputs read
 pessimistic through the estimate's pin-to-gcell stubs on their short nets.
 Estimating the nets under 5 um from their Steiner tree instead put 769 of
 route 4's 1,000 endpoints within 15 ps, against 377 for the flow's estimate
-on the same endpoints, and the rest of the error lies in the long nets'
-layer capacitance (npe_partition RC correlation record, fourth attempt).
+on the same endpoints, and 752 of route 6's against 596
+(``make correlate-short-npe_partition``). The rest of the error lies in the
+long nets' layer capacitance (npe_partition RC correlation record, fourth
+attempt).
 
 Stage margins
 ~~~~~~~~~~~~~
