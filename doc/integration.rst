@@ -10,9 +10,10 @@ the neurons on ``clk_core`` (1.0 GHz). The chip places 64 engines.
 
 Port behaviour is given in the interface notes (pawnee-npe interface), and
 formats and budgets in the specification (pawnee-npe specification). The
-figures here come from release run 2, a clean ``make signoff`` at 8a80175,
-which holds npe_partition route 6 (built at 0b89c16, the same database as in
-release run 1) and pawnee_npe route 5.
+figures here come from release run 3, a clean ``make signoff`` at f09ade5
+from an empty build folder, which built npe_partition route 6 and
+pawnee_npe route 5 again, equal line for line to the databases of release
+runs 1 and 2.
 
 Outline and pins
 ----------------
@@ -146,7 +147,7 @@ and no driver, and its outputs into 15 fF. Its sign-off modes keep a BUFx4
 driver at the inputs. The setup and hold figures of a view are scalars taken
 at the 80 ps edge, so the view is right only while the limits hold.
 
-Both levels of release run 2 hold these limits. npe_partition route 6 was
+Both levels of release run 3 hold these limits. npe_partition route 6 was
 built and timed with them. pawnee_npe route 5 ends its flow with no slew or
 capacitance violator on its extracted database, and sign-off's electrical
 check passes in both modes at every corner, with no partition pin over its
@@ -166,7 +167,7 @@ clk_noc     1.25 ns   10 ns     25 ps        10 ps        209.1 / 156.8 / 128.3 
 
 The arrivals are the mean clock arrival at the registers from the clock pin,
 as sign-off reported them for pawnee_npe route 5 and npe_partition route 6 in
-release run 2. They are the same in both modes. The engine's ``clk_core``
+release run 3. They are the same in both modes. The engine's ``clk_core``
 arrival includes the partitions' own trees. Sign-off gives the skew and the
 clock-pin slew for one corner each. The skew is read at SS, as the spread of
 the ``clk_core`` register arrivals, and is 40.8 ps in the engine and 48.8 ps
@@ -240,7 +241,7 @@ chain clock    flops  inverting path
 ===== ======== ====== ========= ========================================
 
 The counts are those of the scan-shift bench on the final netlists of
-pawnee_npe route 5 and npe_partition route 6 in release run 2, in which
+pawnee_npe route 5 and npe_partition route 6 in release run 3, in which
 every bit arrived after its chain's length. Within a partition, chain 0
 inverts and chains 1 to 3 do not.
 
@@ -298,7 +299,7 @@ VSS   97    26.14, every 43.2 um, 15 columns  37.5 to 287.5 every 50 um in
 
 Power is taken at TT on the sign-off workload, 64.5 us of the bench on the
 final netlist, and the static drop at that power. Every figure is from
-release run 2:
+release run 3:
 
 ============= ================= ========= ================ ================ =====
 level         run               power     VDD drop         VSS drop         limit
@@ -386,6 +387,7 @@ it:
   ============= ========== ============= ============= ============
   release run 1 route 4    route 6       +23.2 ps      +5.7 ps
   release run 2 route 5    route 6       +23.2 ps      +5.7 ps
+  release run 3 route 5    route 6       +23.2 ps      +5.7 ps
   ============= ========== ============= ============= ============
 
 Pin positions

@@ -29,6 +29,8 @@ pawnee_npe route 3           0a1e0bf  GDS, sign-off +34.8    0.0      +4.2    0 
 npe_partition route 6        0b89c16  GDS, sign-off +21.1    0.0      +0.5    0        0     3,292.5
 pawnee_npe route 4           0b89c16  GDS, sign-off +33.3    0.0      +2.0    0        0     2,026.9
 pawnee_npe route 5           bc83fe3  GDS, sign-off +29.9    0.0      +7.9    0        0     2,031.0
+npe_partition route 6, run 3 f09ade5  GDS, sign-off +21.1    0.0      +0.5    0        0     3,292.5
+pawnee_npe route 5, run 3    f09ade5  GDS, sign-off +29.9    0.0      +7.9    0        0     2,031.0
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -81,6 +83,11 @@ Notes on the rows:
   top rebuilt from its tree stage, whose repair keeps 20% of capacitance in
   hand (bc83fe3; sign-off steps at 8a80175). Both levels gave SIGNOFF PASS.
   It is the release 1.0 database (release_1.rst).
+- The rows marked run 3 are release run 3, a clean ``make signoff`` from an
+  empty build folder at f09ade5 in 2 h 57 min. It built both databases again,
+  equal line for line to route 6 and route 5, and gave SIGNOFF PASS on both
+  levels with every own check passing and every stage margin met. They are
+  the release 1.1 databases (release_1.rst).
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,

@@ -12,38 +12,40 @@ spikes into a 32-bit stream back to the network. It is built on ASAP7 at
 
 <img src="doc/generated/pawnee_npe_layout.png" width="640" alt="pawnee_npe route 5: the eight partitions, the spine's cell area and its track use">
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is declared at 8a80175, whose `make signoff` run (release
-run 2, runs/release_1.rst) gave the figures below. Both levels pass the
-sign-off command, and every check of the project's own passes: scan shift
-through every chain, the four-state and power-up run, SLVT share,
-utilization, flat timing of both levels at every corner and mode, the IR sum
-and the clock tree. Every stage margin of the partition was met at its
-checkpoint.
+Release 1.1 is declared at f09ade5. Its `make signoff` run, from a fresh
+clone with no build folder at 8 threads (release run 3, runs/release_1.rst),
+took 2 h 57 min and gave the figures below. Both levels pass the sign-off
+command, and every check of the project's own passes: scan shift through
+every chain, the four-state and power-up run, SLVT share, utilization, flat
+timing of both levels at every corner and mode, the IR sum and the clock
+tree. Every stage margin of the partition was met at its checkpoint.
 
 One flow requirement is open. The partition's RC correlation puts 596 of
 the 1,000 worst endpoints within 15 ps of their global-route estimate,
-against 900, after four attempts. It stands in `signoff/pending`, and `make signoff`
-reports it as open. The sign-off command does not judge this flow
-requirement, so `signoff run --release` gives SIGNOFF PASS on both levels,
-with the lock compared (29 checks on the partition, 30 on the top). Sign-off
-times the extracted layout, so the open item concerns the flow's own
-estimates only.
+against 900, after four attempts; the fourth, measured without a rebuild,
+puts 752 there. It stands in `signoff/pending`, and `make signoff` reports
+it as open. The sign-off command does not judge this flow requirement, so
+`signoff run --release` gives SIGNOFF PASS on both levels, with the lock
+compared on release run 3 (29 checks on the partition, 30 on the top). Sign-off times the extracted layout, so the open
+item concerns the flow's own estimates only.
 
-Release run 2 rebuilt the top from its tree stage on the partition of release
-run 1, a clean build from an empty build folder at 0b89c16; the partition's
-flow inputs are the same at both commits, so make did not rebuild it. Release
-run 1 itself failed the top's sign-off on one partition output 1.07 fF over
-its load budget, which the tree stage's capacitance margin fixed.
+Release 1.0, declared at 8a80175, rested on release run 2, whose build
+folder was seeded from release run 1. Release run 3 rebuilt the same two
+databases from nothing (npe_partition route 6 and pawnee_npe route 5, equal
+line for line). Besides documents and the figures that the sign-off
+command's record check holds (runs/signoff.csv, from release run 2), release
+1.1 changes only the partition's sign-off load entry, which now holds the
+constraints to the 15 fF output load budget.
 
 RTL freeze is declared at d60472b: the RTL has not changed since.
 
 Targets and results
 -------------------
 
-All figures are from release run 2 (npe_partition route 6, pawnee_npe route
+All figures are from release run 3 (npe_partition route 6, pawnee_npe route
 5) unless the run column names another.
 
 | target | specification | measured | run |
@@ -74,8 +76,17 @@ Known weaknesses
 - The partition's RC correlation misses the requirement (596 of 1,000 within
   15 ps). The estimate's pin-to-gcell stubs read the slot macros' short input
   nets pessimistic. Estimating the nets under 5 um from their Steiner tree
-  reached 769 of 1,000 on route 4, and the long nets' layer capacitance is
-  the next cause (runs/npe_partition_correlation.rst).
+  reached 769 of 1,000 on route 4 and 752 on route 6
+  (`make correlate-short-npe_partition`), and the long nets' layer
+  capacitance is the next cause (runs/npe_partition_correlation.rst).
+- The detailed router's own DRC check, run afresh on the saved databases,
+  reads 329 violations on the partition and 108 on the top, most of them
+  end-of-line rules on M2 and M3, where the router's route ended at 0 and
+  the sign-off command's DRC of the GDS reads 0. The two were not compared
+  marker by marker (runs/router_drc.rst).
+- The build folder names the kit's files by absolute path
+  (`build/tech/tech.tcl`), so a copied build folder reads the original's
+  files and its stage stamps differ from a fresh build's.
 - Hold at FF is thin at the partition's ports: +0.5 ps on `rst_n`, timed from
   the mean clock arrival with no outside delay. The flat timing, with the
   spine's real launch, reads +5.7 ps. The partition's hold margin of 20 ps
@@ -122,8 +133,9 @@ level. `make model` also needs the Debian package rumur.
 | `make bench` | every run of the top-level testbench |
 | `make final-npe_partition`, `make final-pawnee_npe` | a level to its routed database and GDS |
 | `make correlate-npe_partition`, `make margins-npe_partition` | the RC correlation and stage margins of the routed partition |
+| `make correlate-short-npe_partition` | the RC correlation against the global-route estimate with the nets under 5 um from their Steiner tree, flow unchanged |
 | `make check-targets` | floorplan and scan targets of the placed levels |
-| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each, and the project's own checks; about 3 hours from an empty build folder at 8 threads |
+| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each, and the project's own checks; 2 h 57 min from an empty build folder at 8 threads (release run 3) |
 | `make handoff` | the hand-off views of both levels into build/handoff |
 | `make doc-pins`, `make doc-pictures` | the pin tables and layout pictures of the integration notes |
 | `make model` | Murphi model check of the slot pipeline |
