@@ -133,7 +133,9 @@ def main():
     platform = os.path.join(flow_home, "platforms", "asap7")
     lib_dir = os.path.join(platform, "lib", "NLDM")
     lef_dir = os.path.join(platform, "lef")
-    out = os.path.abspath(args.out)
+    # Paths inside the build folder stay relative to the project's root, where
+    # every tool runs, so that a copied build folder reads its own files.
+    out = os.path.normpath(args.out)
     os.makedirs(os.path.join(out, "lib"), exist_ok=True)
     primary = VT_TAG[VTS[0]]
 
