@@ -1,5 +1,5 @@
 # INTEGRATION NOTES
-# Pin tables and layout pictures for the integration notes, read from each
+# Pin tables, spare tables and layout pictures for the integration notes, read from each
 # level's final database. The targets are phony and never name the database
 # as a prerequisite, so that they can't start a stage of the flow.
 DOC_LEVELS := npe_partition pawnee_npe
@@ -22,15 +22,24 @@ $(DOC_BUILD)/pins_%.rst: FORCE
 	LEVEL=$* INPUT=$(LEVEL_ROOT)/$*/6_final.odb OUTPUT_DIR=$(DOC_BUILD) \
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/pin_table.tcl
 
-doc-pins: $(foreach level,$(DOC_LEVELS),$(DOC_BUILD)/pins_$(level).rst)
+# SPARE TABLES
+$(DOC_BUILD)/spares_%.rst: FORCE
+	$(call final_database,$*,spare_table $*)
+	LEVEL=$* INPUT=$(LEVEL_ROOT)/$*/6_final.odb OUTPUT_DIR=$(DOC_BUILD) \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/spare_table.tcl
+
+DOC_TABLES := $(foreach level,$(DOC_LEVELS),$(DOC_BUILD)/pins_$(level).rst $(DOC_BUILD)/spares_$(level).rst)
+
+doc-pins: $(DOC_TABLES)
 	@mkdir -p $(DOC_GENERATED)
-	cp $(foreach level,$(DOC_LEVELS),$(DOC_BUILD)/pins_$(level).rst $(DOC_BUILD)/pin_positions_$(level).rst) $(DOC_GENERATED)/
+	cp $(foreach level,$(DOC_LEVELS),$(DOC_BUILD)/pins_$(level).rst $(DOC_BUILD)/pin_positions_$(level).rst \
+	  $(DOC_BUILD)/spares_$(level).rst) $(DOC_GENERATED)/
 
 # The committed tables against the databases in the build folder.
-doc-pins-check: $(foreach level,$(DOC_LEVELS),$(DOC_BUILD)/pins_$(level).rst)
+doc-pins-check: $(DOC_TABLES)
 	@stale=0; \
 	for level in $(DOC_LEVELS); do \
-	  for table in pins_$$level pin_positions_$$level; do \
+	  for table in pins_$$level pin_positions_$$level spares_$$level; do \
 	    if ! cmp -s $(DOC_BUILD)/$$table.rst $(DOC_GENERATED)/$$table.rst; then \
 	      echo "doc-pins-check: $(DOC_GENERATED)/$$table.rst differs from the database"; stale=1; \
 	    fi; \

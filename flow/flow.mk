@@ -123,7 +123,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
 	  PDN_SCRIPT=$$($(1)_PDN) $(OPENROAD) -no_init -no_splash -exit flow/pdn.tcl)
 
 $$($(1)_DIR)/4_global_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
-	$$(call write_stamp,$$< $$($(1)_OPENROAD_INPUTS) flow/global_place.tcl $$($(1)_PINS),$(PLACE_DENSITY))
+	$$(call write_stamp,$$< $$($(1)_OPENROAD_INPUTS) flow/global_place.tcl flow/spares.tcl $$($(1)_PINS),$(PLACE_DENSITY))
 
 $$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/4_global_place.stamp
 	$$(call run_stage,4_global_place,$$($(1)_ENV) CORNERS=slow INPUT=$$($(1)_DIR)/3_pdn.odb OUTPUT=$$@ \
@@ -221,7 +221,8 @@ correlate-short-$(1): $$($(1)_DIR)/short_nets/reports/correlation_endpoints.txt
 
 # Slack lost from each checkpoint to the next, which sets the stage margins.
 margins-$(1): $$($(1)_DIR)/reports/correlation_endpoints.txt flow/margins.tcl
-	tclsh flow/margins.tcl $$($(1)_DIR)/reports $(CORRELATION_ENDPOINTS) $(SETUP_MARGIN) $(CTS_SETUP_MARGIN) $(GRT_SETUP_MARGIN)
+	tclsh flow/margins.tcl $$($(1)_DIR)/reports $(CORRELATION_ENDPOINTS) $(SETUP_MARGIN) $(CTS_SETUP_MARGIN) $(GRT_SETUP_MARGIN) \
+	  $(HOLD_MARGIN)
 
 $$($(1)_DIR)/img/$(1)_final.png: $$($(1)_DIR)/6_final.gds flow/image.py
 	@mkdir -p $$(@D)

@@ -12,4 +12,7 @@ buffer_ports -inputs -outputs -buffer_cell $tech(port_buffer)
 # dbNetwork::findFlatDbNet).
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# SPARE CELLS
+source flow/spares.tcl
+
 write_stage $::env(OUTPUT)

@@ -69,7 +69,8 @@ proc scan_swap_flops {} {
 
 proc scan_remove_idle_ties {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
+    # Spare ties stay, loaded or not.
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set loads 0

@@ -85,7 +85,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.stamp
 	  PDN_SCRIPT=flow/pdn_pawnee_npe.tcl $(OPENROAD) -no_init -no_splash -exit flow/pdn.tcl)
 
 $(TOP_DIR)/4_global_place.stamp: $(TOP_DIR)/3_pdn.odb FORCE
-	$(call write_stamp,$< $(TOP_OPENROAD_INPUTS) flow/global_place.tcl flow/pins_pawnee_npe.tcl,$(PLACE_DENSITY))
+	$(call write_stamp,$< $(TOP_OPENROAD_INPUTS) flow/global_place.tcl flow/spares.tcl flow/pins_pawnee_npe.tcl,$(PLACE_DENSITY))
 
 $(TOP_DIR)/4_global_place.odb: $(TOP_DIR)/4_global_place.stamp
 	$(call run_stage,4_global_place,$(TOP_ENV) CORNERS=slow INPUT=$(TOP_DIR)/3_pdn.odb OUTPUT=$@ \
