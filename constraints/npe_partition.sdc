@@ -25,17 +25,18 @@ if {$sdc_mode eq "func"} {
 # pin budgets"): the top delivers every input but the clock with an edge of
 # at most 80 ps at SS, and loads every output with at most 15 fF. The views
 # carry both as Liberty limits on the pins, which the top's repair and
-# sign-off's electrical check read. The flow times the inputs with that edge
-# and no driver, so that the views' scalar setup and hold figures are taken
-# at it. The sign-off modes keep the specification's BUFx4 driver, and the
-# project's flat timing of both levels times the real edge.
+# sign-off's electrical check read. The flow times setup at that edge with
+# no driver, so that the views' scalar setup figures are taken at it. Hold is
+# timed from the specification's BUFx4 driver, whose edge at FF is faster
+# than the budget, as in the sign-off modes.
 set input_transition_budget 80
 set output_load_budget 15
 set clock_inputs [get_ports clk_core]
 set data_inputs [get_ports {rst_n ev_valid ev_data[*] spk_ready scan_en scan_in[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_inputs
+set_input_transition $input_transition_budget $data_inputs
 if {$sdc_mode eq "flow"} {
-  set_input_transition $input_transition_budget $data_inputs
+  set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 } else {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 }

@@ -102,3 +102,8 @@ foreach group [lsort [dict keys $groups]] {
 close $summary
 file rename -force $reports/correlation_endpoints.txt.tmp $reports/correlation_endpoints.txt
 puts [exec cat $reports/correlation.txt]
+
+# EXTRACTED HOLD
+# Every endpoint's extracted hold slack, for the hold rows of the stage
+# margins.
+write_endpoint_slack $reports/correlation_hold_endpoints.txt min

@@ -117,11 +117,20 @@ repair_timing -hold {*}$margins -verbose
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold {*}$margins -verbose
-detailed_placement
+
+# Each round of hold repair on the legal placement loses a few ps when its
+# buffers are legalized in turn (19.1 ps repaired, 17.8 ps legal on route 6),
+# so repair runs again until the legal placement keeps the margin.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -hold {*}$margins -verbose
+  detailed_placement
+  estimate_parasitics -placement
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(HOLD_MARGIN)} {
+    break
+  }
+}
 set_dont_use $tech(hold_cells)
 check_placement -verbose
-estimate_parasitics -placement
 
 # REPORTS
 report_tns
@@ -136,6 +145,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded > $reports/cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.txt
 write_endpoint_slack $reports/cts_endpoints.txt
+write_endpoint_slack $reports/cts_hold_endpoints.txt min
 sta::redirect_file_begin $reports/cts_cells.txt
 report_cell_usage -verbose
 sta::redirect_file_end

@@ -24,6 +24,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 write_endpoint_slack $reports/grt_endpoints_routed.txt
+write_endpoint_slack $reports/grt_hold_endpoints_routed.txt min
 
 # REPAIR
 # Every repair is followed by an incremental route of the nets it touched.
@@ -65,16 +66,20 @@ check_placement -verbose
 # The incremental routes of the repairs read up to 18 ps optimistic on the
 # scan-enable tree against extraction, so the stage ends on a fresh route of
 # the repaired netlist, whose guides the detailed router follows. The fresh
-# route read 13 ps less hold, so a margin that it misses gets one more round
-# of repair and a fresh route again.
+# route read 13 ps less hold on route 6, and 7 ps less again after one more
+# round, on the slot macros' data inputs, so a margin that it misses gets
+# another round of repair and a fresh route, up to three times.
 proc fresh_route {} {
   global_route -congestion_iterations 50 -congestion_report_file $::reports/grt_congestion.rpt -verbose
   estimate_parasitics -global_routing
 }
 
 fresh_route
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(GRT_SETUP_MARGIN)
-    || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(HOLD_MARGIN)} {
+for {set round 1} {$round <= 3} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::env(GRT_SETUP_MARGIN)
+      && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(HOLD_MARGIN)} {
+    break
+  }
   reroute_after {
     repair_timing -setup {*}$margins -repair_tns 100 -verbose
     unset_dont_use $tech(hold_cells)
@@ -99,6 +104,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # ENDPOINT SLACK
 # The routed level is held to these figures by the correlation run.
 write_endpoint_slack $reports/grt_endpoints.txt
+write_endpoint_slack $reports/grt_hold_endpoints.txt min
 
 # CHECKS
 set stage grt
