@@ -228,7 +228,8 @@ Release bars and hand-off views of run 3
 ``signoff run signoff/LEVEL.toml --release`` was run from the project's
 checkout at 578c700 on run 3's build folder, where the lock is compared.
 From f09ade5 that checkout adds only documents, the measuring targets
-``make correlate-short-LEVEL`` and scripts/router_drc.tcl, and the text of
+``make correlate-short-LEVEL``, a count of the router's own DRC markers
+that was later removed, and the text of
 the row in signoff/pending. The partition's run took 812 s at 6 jobs and the
 top's 1,928 s at 8, side by side::
 

@@ -79,11 +79,6 @@ Known weaknesses
   reached 769 of 1,000 on route 4 and 752 on route 6
   (`make correlate-short-npe_partition`), and the long nets' layer
   capacitance is the next cause (runs/npe_partition_correlation.rst).
-- The detailed router's own DRC check, run afresh on the saved databases,
-  reads 329 violations on the partition and 108 on the top, most of them
-  end-of-line rules on M2 and M3, where the router's route ended at 0 and
-  the sign-off command's DRC of the GDS reads 0. The two were not compared
-  marker by marker (runs/router_drc.rst).
 - The build folder names the kit's files by absolute path
   (`build/tech/tech.tcl`), so a copied build folder reads the original's
   files and its stage stamps differ from a fresh build's.
