@@ -645,9 +645,10 @@ The time budgets above hold only at the edge and load at which the partition
 was timed. Every partition input but the clock must see an edge of at most
 80 ps at SS, and every partition output a load of at most 15 fF.
 
-- The partition's flow times its inputs with an 80 ps edge and no driver, and
-  its outputs into 15 fF. Sign-off keeps the BUFx4 driver of the
-  specification at the inputs and times the outputs into 15 fF as well.
+- The partition's flow times setup at its inputs with an 80 ps edge and no
+  driver, and hold from the specification's BUFx4 driver, whose edge at FF is
+  the faster one. It times its outputs into 15 fF. Sign-off keeps the BUFx4
+  driver at the inputs and times the outputs into 15 fF as well.
 - The partition's views carry the budgets as Liberty limits on its pins
   (``max_transition`` 80 on the inputs, ``max_capacitance`` 15 on the
   outputs). The top's repairs and sign-off's electrical check read them, so
@@ -655,6 +656,14 @@ was timed. Every partition input but the clock must see an edge of at most
 - The setup and hold figures that ``write_timing_model`` writes for an input
   are scalars, taken at the SDC's edge. They do not follow the edge that the
   top delivers, so a view is right only while its pin limits are met.
+- The SS, TT and FF views carry the same 80 ps limit, because each view takes
+  its figures at 80 ps, and the limit only keeps the top's edge at or under
+  that. An edge scales less than a cell does between corners. A BUFx4 into
+  20 fF gives 80 ps at SS, 50 ps at TT and 35 ps at FF, but an edge set by a
+  long wire hardly changes, so limits scaled from the cell would refuse edges
+  at which the faster views are still right. A faster edge makes hold worse,
+  which the views' scalars do not show. The flat timing of both levels times
+  hold at the real edge.
 
 The budgets come from the top's route 3 and the partition's route 4. Route 3
 drove the 472 partition inputs with a median edge of 91 ps at SS, and the
@@ -679,6 +688,54 @@ written without the two cycles, so the top applies them once.
 Clock trees use buffers and inverters of drive 4 or more and clock gates only.
 The SRAM clock pins, behind their wrappers' gates, are hung on the register
 tree, and the top's tree runs along the spine to each partition's clock pin.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for a functional change in metal only. A
+cluster holds the mix below, 18 logic cells and 6 ties. It is sized for one
+small change near it: a changed condition (AOI22/OAI22 and an inverter), a
+new state bit with its select (a flop and AO22x2, which stands in for a
+two-input mux, since ASAP7 has none), a compare or parity term (XOR2,
+XNOR2), and buffers to carry a net up to a cluster pitch away. Every logic
+cell has a drive of 2 or more, so that it can drive such a net.
+
+========== ===== ===========================================
+cell       count use
+========== ===== ===========================================
+DFFHQNx2   2     state bits
+NAND2x2    2     two-input logic
+NOR2x2     2     two-input logic
+AND2x2     1     two-input logic
+OR2x2      1     two-input logic
+INVx2      2     inversion
+INVx4      1     inversion, longer nets
+BUFx2      1     buffering
+BUFx4      1     buffering, longer nets
+AOI22x1    1     and-or-invert
+OAI22x1    1     or-and-invert
+XOR2x2     1     compare, parity
+XNOR2x2    1     compare, parity
+AO22x2     1     two-input mux with an inverter on its select
+TIELOx1    5     tie the spares' inputs, eight at most each
+TIEHIx1    1     a high level for the change
+========== ===== ===========================================
+
+The partition has twelve clusters (288 cells, 1.1% of its cells): eight in a
+four-by-two grid over the datapath between the state and table macros, above
+the north slot row, and four along the accumulate channel between the slot
+rows. Any cell of the datapath is then within about 18 um of a cluster. The
+top has ten clusters (240 cells) along the middle of the spine, 65 um apart.
+
+The spares are created after global placement, so that the logic keeps its
+places, and the detailed placer puts them on legal sites. Their inputs,
+clock pins included, are tied low. The logic cells and ties are
+``dont_touch``, so no repair sizes, buffers or removes them. The flops stay
+free, since the tree builder stops on a ``dont_touch`` flop, and their tied
+clock pins keep them off the clock tree and the scan chains. Every spare is
+named ``spare_`` with its region (``dp``, ``ch``, ``sp``), its cluster number
+and its cell (``spare_dp3_nand2_1``). The integration notes list them by
+type and region.
 
 Flow requirements
 -----------------

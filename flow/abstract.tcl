@@ -75,8 +75,9 @@ write_timing_model -library_name npe_partition_$::env(VIEW) -cell_name npe_parti
 # Every input but the clock takes the SDC's edge budget as its max_transition
 # (ps), and every output its load budget as its max_capacitance (fF), so that
 # the top's repair and sign-off hold the top to the edge at which these
-# scalar figures were taken. Supply pins have no direction line of their own
-# timing and are left alone.
+# scalar figures were taken. Every corner's view is taken at that edge, so
+# the one limit serves all three. Supply pins have no direction line of their
+# own timing and are left alone.
 set handle [open $::env(OUTPUT).tmp]
 set text [split [read $handle] \n]
 close $handle
