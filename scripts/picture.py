@@ -101,7 +101,7 @@ def main():
             data = json.load(handle)
     except (OSError, ValueError) as error:
         fail(f"cannot read {args.data}: {error}")
-    for key in ("design", "die", "tile_um", "columns", "rows", "layers", "macros", "pins", "cells", "wires"):
+    for key in ("design", "die", "tile_um", "columns", "rows", "layers", "macros", "pins", "spares", "cells", "wires"):
         if key not in data:
             fail(f"{args.data} has no {key}")
     if len(data["cells"]) != data["rows"] or len(data["wires"]) != data["rows"]:
@@ -133,6 +133,7 @@ def main():
     macro_fill = canvas.layer("#c9ccd1", "#3a3f47", width=2)
     macro_frame = canvas.layer("#3a3f47", "#3a3f47", width=2, solid=False)
     pin_layer = canvas.layer("#d62728")
+    spare_layer = canvas.layer("#17a34a")
     die_layer = canvas.layer("#000000", "#000000", width=2, solid=False)
     ink = canvas.layer("#111111")
     tile = data["tile_um"]
@@ -165,6 +166,15 @@ def main():
             height = min(text_height, 0.9 * room / (len(label) * TEXT.dwidth() / TEXT.dheight()))
             canvas.text(ink, label, left + (mx0 + mx1) / 2 - x0, bottom + (my0 + my1) / 2 - y0, height,
                         anchor="centre", vertical=vertical)
+
+        # SPARE CELLS
+        # Each spare is marked at its centre, since a cell is below a pixel.
+        if kind == "placement":
+            mark = 1.5 / scale
+            for sx0, sy0, sx1, sy1 in data["spares"]:
+                centre_x = left + (sx0 + sx1) / 2 - x0
+                centre_y = bottom + (sy0 + sy1) / 2 - y0
+                canvas.box(spare_layer, centre_x - mark, centre_y - mark, centre_x + mark, centre_y + mark)
 
         # PINS
         if kind == "placement":
@@ -200,7 +210,9 @@ def main():
         notes_x += canvas.text(ink, f"tiles of {tile:g} um", notes_x, notes_y, text_height) + 1.5 * swatch
         if kind == "placement":
             canvas.box(pin_layer, notes_x, notes_y - swatch / 4, notes_x + swatch / 2, notes_y + swatch / 4)
-            canvas.text(ink, "signal pin", notes_x + swatch, notes_y, text_height)
+            notes_x += swatch + canvas.text(ink, "signal pin", notes_x + swatch, notes_y, text_height) + 1.5 * swatch
+            canvas.box(spare_layer, notes_x, notes_y - swatch / 4, notes_x + swatch / 2, notes_y + swatch / 4)
+            canvas.text(ink, f"spare cell ({len(data['spares'])})", notes_x + swatch, notes_y, text_height)
 
     view = db.DBox(0, 0, total_width, total_height)
     canvas.save(args.output, view, args.width, int(round(args.width * total_height / total_width)))

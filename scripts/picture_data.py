@@ -110,6 +110,13 @@ wire_share = [[round(max(wires.get(layer.getName(), empty)[row][column] * layer.
                          for layer in used_layers), 4)
                for column in range(columns)] for row in range(rows)]
 
+# SPARE CELLS
+spares = []
+for inst in block.getInsts():
+    if inst.getName().startswith("spare_") and inst.isPlaced():
+        box = inst.getBBox()
+        spares.append([um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())])
+
 # PINS
 pins = []
 for bterm in block.getBTerms():
@@ -129,6 +136,7 @@ summary = {
     "layers": [layer.getName() for layer in used_layers],
     "macros": sorted(macros, key=lambda macro: macro["name"]),
     "pins": sorted(pins),
+    "spares": sorted(spares),
     "cells": cell_share,
     "wires": wire_share,
 }
@@ -136,6 +144,6 @@ with open(output_path + ".tmp", "w") as handle:
     json.dump(summary, handle, separators=(",", ":"))
 os.replace(output_path + ".tmp", output_path)
 peak = max(map(max, wire_share))
-print(f"picture_data {summary['design']}: {placed} cells, {segments} wire segments on "
+print(f"picture_data {summary['design']}: {placed} cells, {len(spares)} spares, {segments} wire segments on "
       f"{summary['layers'][0]} to {summary['layers'][-1]}, {columns} x {rows} tiles of {um(tile)} um, "
       f"peak track use {100 * peak:.0f}%")
