@@ -27,8 +27,9 @@ PLACE_DENSITY ?= 0.70
 # route 4's functional endpoints, without the scan-enable pins (90th
 # percentile: placement to tree 25.0 ps, tree to global route 18.7 ps,
 # global route to extraction 17.7 ps; runs/npe_partition_margins.rst).
-# Hold keeps 20 ps inside the partition, since the flat timing of both levels
-# reads a partition's hold a few ps worse than its own run does.
+# Hold keeps 20 ps at the tree and global route, above the losses after them
+# (90th percentile 14.1 and 3.3 ps on route 7), since the flat timing of both
+# levels reads a partition's hold a few ps worse than its own run does.
 SETUP_MARGIN ?= 30
 CTS_SETUP_MARGIN ?= 30
 GRT_SETUP_MARGIN ?= 25
