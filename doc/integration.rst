@@ -259,6 +259,30 @@ The rules at the scan ports are these:
 - ``scan_in`` and ``scan_out`` change after a falling edge of their chain's
   clock and are sampled at the rising edge.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for a functional change in metal
+only (specification, "Spare cells"). The partition's twelve clusters lie over
+the datapath and the accumulate channel, and the top's ten along the middle of
+the spine. The layout pictures above mark each spare in green.
+
+Every spare is named ``spare_`` with its region, cluster and cell, for
+example ``spare_dp3_nand2_1``. Its inputs, and a spare flop's clock pin,
+are tied low through the cluster's ``TIELOx1`` cells, eight inputs at most
+to a tie, and its output is open. A change disconnects the inputs it needs
+from their tie and connects the spare's output. The logic cells and ties are
+``dont_touch``, and the flops are not, so that the tree builder accepts them.
+The flops are on no scan chain and no clock tree, so a flop put to use needs
+its clock from the nearest leaf of the register tree.
+
+The tables below are written by scripts/spare_table.tcl from each level's
+final database (``make doc-pins``), and list a spare that a change has used.
+
+.. include:: generated/spares_npe_partition.rst
+
+.. include:: generated/spares_pawnee_npe.rst
+
 Power
 -----
 
