@@ -31,6 +31,7 @@ pawnee_npe route 4           0b89c16  GDS, sign-off +33.3    0.0      +2.0    0 
 pawnee_npe route 5           bc83fe3  GDS, sign-off +29.9    0.0      +7.9    0        0     2,031.0
 npe_partition route 6, run 3 f09ade5  GDS, sign-off +21.1    0.0      +0.5    0        0     3,292.5
 pawnee_npe route 5, run 3    f09ade5  GDS, sign-off +29.9    0.0      +7.9    0        0     2,031.0
+npe_partition route 7        21c29ed  GDS, sign-off +10.8    0.0      +12.1   0        0     3,329.9
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -88,6 +89,12 @@ Notes on the rows:
   equal line for line to route 6 and route 5, and gave SIGNOFF PASS on both
   levels with every own check passing and every stage margin met. They are
   the release 1.1 databases (release_1.rst).
+- npe_partition route 7 is the partition with its spare cells, the hold
+  margins checked at the tree and global route, and hold timed from the
+  BUFx4 input driver, built at 4 and 6 threads. Both hold margins were met
+  (+20.0 ps), the sign-off command passed all 29 checks, and hold at FF rose
+  from +0.5 to +12.1 ps. Setup fell to +10.8 ps on the same gated-to-ungated
+  path as route 6's worst (npe_partition_margins.rst).
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,
