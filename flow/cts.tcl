@@ -37,10 +37,33 @@ foreach inst [$block getInsts] {
 utl::report "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
 
 # CLOCK TREE
+# The register gates are sinks of the one tree. With insertion delay on, the
+# tree builder put them on a macro tree of their own, which parted from the
+# registers' tree at the clock port, so a path between a gated and a free
+# register had no common clock path.
+# A gate of up to 40 registers drives them itself, upsized, because the tree
+# builder put two levels of buffers behind as few as 8 registers (65 ps at SS).
+set clock_port_net [[$block findBTerm [get_full_name [get_property [get_clocks clk_core] sources]]] getNet]
+set tree_nets [list [$clock_port_net getName]]
+set unbuffered 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $sram_gates} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {[$gated_net getITermCount] - 1 > 40} {
+    lappend tree_nets [$gated_net getName]
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $stronger_gate]
+    incr unbuffered
+  }
+}
+utl::report "cts: $unbuffered register gates drive their registers unbuffered"
+
 set buffers [lsearch -all -inline $tech(clock_buffers) BUF*]
 set root [lsearch -inline $tech(clock_buffers) $::env(CTS_ROOT_BUFFER)_*]
-clock_tree_synthesis -buf_list $buffers -root_buf $root \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+clock_tree_synthesis -buf_list $buffers -root_buf $root -clk_nets $tree_nets \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
 
 # Nets of the tree that clock registers directly, found from the clock port
 # through buffers and not through gates.
@@ -67,6 +90,195 @@ proc register_leaf_nets {net} {
   }
   return $leaves
 }
+
+# REGISTER GATES UP THE TREE
+# On a leaf, a gate's registers come a gate and its own tree after the free
+# registers (30 ps unbuffered, up to 125 ps behind a tree, at SS). Each gate
+# is hung on the net up its own branch whose arrival, plus a tap buffer and
+# that delay, comes nearest the free registers' mean arrival at SS. The trunk
+# down to that net is then common to both.
+proc iterm_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc slow_arrival {iterm} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[iterm_pin $iterm] vertices] 0] rise 1]
+  return [expr {1e12 * [dict get $arrivals clk_core slow]}]
+}
+proc clocked_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[clocked_pins [[$inst getFirstOutput] getNet]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc free_mean_arrival {net} {
+  mean [lmap iterm [clocked_pins $net] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    slow_arrival $iterm
+  }]
+}
+proc gated_arrival {gate} {
+  mean [lmap iterm [clocked_pins [[$gate findITerm GCLK] getNet]] {slow_arrival $iterm}]
+}
+# Gates that reach a net through the same branch buffer share one tap
+# buffer beside it. Hung on the net one by one, 40 gates gave one branch net
+# 42 loads, and its registers came 70 ps after the others.
+set tap_master [[ord::get_db] findMaster [lsearch -inline $tech(clock_buffers) BUFx24_*]]
+set tap_count 0
+proc place_gates {} {
+  global block gate_home gate_level tap_master tap_count
+  dict for {gate level} $gate_level {
+    [$gate findITerm CLK] disconnect
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_gate_* [$inst getName]]} {
+      set net [[$inst getFirstOutput] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  set taps {}
+  dict for {gate level} $gate_level {
+    lassign [dict get $gate_home $gate] net anchors
+    if {$level > 0} {
+      set anchor [lindex $anchors [expr {$level - 1}]]
+      if {![dict exists $taps $anchor]} {
+        set tap [odb::dbInst_create $block $tap_master clkbuf_gate_$tap_count]
+        $tap setLocation {*}[[$anchor getInst] getLocation]
+        $tap setPlacementStatus PLACED
+        $tap setSourceType TIMING
+        set net [odb::dbNet_create $block clknet_gate_$tap_count]
+        $net setSigType CLOCK
+        [$tap findITerm A] connect [$anchor getNet]
+        [$tap findITerm Y] connect $net
+        dict set taps $anchor $net
+        incr tap_count
+      }
+      set net [dict get $taps $anchor]
+    }
+    [$gate findITerm CLK] connect $net
+  }
+  return [dict size $taps]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set clock_net [[$block findBTerm [get_full_name [get_property [get_clocks clk_core] sources]]] getNet]
+set free_arrival [free_mean_arrival $clock_net]
+utl::report [format "cts: free registers' mean arrival %.1f ps at SS" $free_arrival]
+
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
+    lappend register_gates $inst
+  }
+}
+# A tap with its gates takes about 30 ps at SS.
+set tap_delay 30.0
+set gate_home {}
+set gate_level {}
+set level_arrivals {}
+foreach gate $register_gates {
+  set clock_pin [$gate findITerm CLK]
+  set anchors {}
+  set arrivals [list [slow_arrival $clock_pin]]
+  set iterm $clock_pin
+  while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL"} {
+    set iterm [[$driver getInst] findITerm A]
+    lappend anchors $iterm
+    lappend arrivals [expr {[slow_arrival $iterm] + $tap_delay}]
+  }
+  dict set gate_home $gate [list [$clock_pin getNet] $anchors]
+  dict set level_arrivals $gate $arrivals
+  set late [expr {[gated_arrival $gate] - $free_arrival}]
+  set best 0
+  for {set level 1} {$level < [llength $arrivals]} {incr level} {
+    set shift [expr {[lindex $arrivals $level] - [lindex $arrivals 0]}]
+    if {abs($late + $shift) < abs($late + [lindex $arrivals $best] - [lindex $arrivals 0])} {
+      set best $level
+    }
+  }
+  dict set gate_level $gate $best
+}
+set taps [place_gates]
+
+# The taps and the gates' wires change the arrivals, so each gate moves a
+# level up or down while that brings its registers nearer the mean.
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set free_arrival [free_mean_arrival $clock_net]
+  set moves {}
+  foreach gate $register_gates {
+    set level [dict get $gate_level $gate]
+    set arrivals [dict get $level_arrivals $gate]
+    set late [expr {[gated_arrival $gate] - $free_arrival}]
+    set best $level
+    foreach other [list [expr {$level - 1}] [expr {$level + 1}]] {
+      if {$other < 0 || $other >= [llength $arrivals]} {
+        continue
+      }
+      set shift [expr {[lindex $arrivals $other] - [lindex $arrivals $level]}]
+      if {abs($late + $shift) < abs($late + [lindex $arrivals $best] - [lindex $arrivals $level])} {
+        set best $other
+      }
+    }
+    if {$best != $level} {
+      lappend moves [list $gate $best]
+    }
+  }
+  foreach move $moves {
+    dict set gate_level {*}$move
+  }
+  set taps [place_gates]
+  utl::report "cts: pass $pass moved [llength $moves] gates, $taps taps, free registers' mean arrival [format %.1f $free_arrival] ps"
+  if {![llength $moves]} {
+    break
+  }
+}
+
+# A leaf buffer that drove only gates is left without loads.
+set removed 0
+set idle 1
+while {$idle} {
+  set idle 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL" || [$output getITermCount] == 1} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set idle 1
+    }
+  }
+}
+utl::report "cts: $removed clock buffers without loads removed"
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set free_arrival [free_mean_arrival $clock_net]
+foreach gate $register_gates {
+  utl::report [format "cts: gate %s level %d, clock %.1f ps, registers %+.1f ps from the free mean" [$gate getName] \
+    [dict get $gate_level $gate] [slow_arrival [$gate findITerm CLK]] [expr {[gated_arrival $gate] - $free_arrival}]]
+}
+utl::report [format "cts: free registers' mean arrival %.1f ps at SS" $free_arrival]
 
 set leaves {}
 foreach clock [all_clocks] {
