@@ -31,6 +31,7 @@ pawnee_npe route 4           0b89c16  GDS, sign-off +33.3    0.0      +2.0    0 
 pawnee_npe route 5           bc83fe3  GDS, sign-off +29.9    0.0      +7.9    0        0     2,031.0
 npe_partition route 6, run 3 f09ade5  GDS, sign-off +21.1    0.0      +0.5    0        0     3,292.5
 pawnee_npe route 5, run 3    f09ade5  GDS, sign-off +29.9    0.0      +7.9    0        0     2,031.0
+npe_partition cts 2          c762f9b  global route  +25.3    0.0      +17.5   0        n/a   3,253.3
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -88,6 +89,11 @@ Notes on the rows:
   equal line for line to route 6 and route 5, and gave SIGNOFF PASS on both
   levels with every own check passing and every stage margin met. They are
   the release 1.1 databases (release_1.rst).
+- npe_partition cts 2 is a trial of one clock tree for the register gates
+  and the free registers, rebuilt from the placed database of main at
+  af22373, which gave +35.7 ps and +13.0 ps at the same checkpoint. It lost
+  10 ps of setup for 4.5 ps of hold and 159 fewer clock buffers, so the flow
+  keeps main's tree (npe_partition_cts_2.rst).
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,
