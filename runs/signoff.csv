@@ -21,7 +21,7 @@ pawnee_npe,bench_event_latency_cycles,3
 pawnee_npe,bench_power_from_ns,18695
 pawnee_npe,bench_power_to_ns,29581
 pawnee_npe,bench_timestep_cycles,548
-pawnee_npe,cell_area_um2,2030.98
+pawnee_npe,cell_area_um2,2069.73
 pawnee_npe,core_area_um2,210968
 pawnee_npe,die_area_um2,212022
 pawnee_npe,excepted_endpoints,548
