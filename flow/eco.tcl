@@ -2,17 +2,69 @@ set ::clock_tree_built 1
 source flow/load.tcl
 set block [ord::get_db_block]
 
-# EXTRACTED PARASITICS
-# The routed database is judged by its extraction (flow/extract.tcl), as
-# sign-off judges it, since the last slew misses are on long nets whose
-# estimate read low.
+# SIGN-OFF PARASITICS
+# The routed database is judged on sign-off's own extraction of it, one SPEF
+# for each corner, named as sign-off names its corners. Nothing in this
+# session estimates a wire, so the misses below are sign-off's.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SPEF)
+  read_spef -corner $corner $::env(PARASITICS)/[dict get {slow SS typical TT fast FF} $corner].spef
 }
 set_propagated_clock [all_clocks]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv_before.txt
+report_parasitic_annotation
 report_worst_slack -max
 report_worst_slack -min
+
+# PINS OVER
+# The report's default count is one pin per kind, so the count is raised.
+# A line that names a violation and does not parse stops the stage.
+proc pins_over {} {
+  set over [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach kind {max_slew max_capacitance max_fanout} {
+      sta::redirect_string_begin
+      report_check_types -$kind -violators -max_count 1000000 -no_line_splits -digits 3 -scenes $corner
+      set text [sta::redirect_string_end]
+      foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} {
+          continue
+        }
+        if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*\(VIOLATED\)\s*$} $line -> pin limit value slack]} {
+          error "eco: unparsed $kind line at $corner: $line"
+        }
+        dict lappend over $pin [list $kind $corner $limit $value $slack]
+      }
+    }
+  }
+  return $over
+}
+
+proc write_pins_over {over path} {
+  set file [open $path w]
+  dict for {pin rows} $over {
+    foreach row $rows {
+      puts $file [format "%-50s %-16s %-8s limit %8s value %8s slack %8s" $pin {*}$row]
+    }
+  }
+  close $file
+}
+
+set over [pins_over]
+write_pins_over $over $reports/eco_drv_before.txt
+utl::report "eco: [dict size $over] pins over their slew, capacitance or fanout limit on sign-off's parasitics"
+puts [exec cat $reports/eco_drv_before.txt]
+
+# Nothing over: the routed database goes on unchanged.
+if {![dict size $over]} {
+  set summary [open $reports/eco_summary.txt w]
+  puts $summary "pins_over 0"
+  puts $summary "changed_cells 0"
+  puts $summary "rerouted_nets 0"
+  puts $summary "router_violations 0"
+  close $summary
+  puts [exec cat $reports/eco_summary.txt]
+  write_stage $::env(OUTPUT)
+  exit
+}
 
 # CELLS BEFORE
 set before [dict create]
@@ -32,8 +84,117 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-# Only what sign-off would fail is repaired, to keep the change small.
-repair_design -slew_margin 0 -cap_margin 0 -verbose
+
+# Each net with a pin over is mended once. A driving cell is first upsized
+# within its Vt, each size judged on the net's extracted parasitics, which a
+# new driver keeps. Where no size serves, or the driver is a partition or a
+# port, a buffer goes beside the driver for a capacitance, fanout or driver
+# slew miss, and beside the loads for a slew miss at a load.
+set eco_buffer BUFx4f_ASAP7_75t_R
+
+proc net_over {net} {
+  set worst 0.0
+  foreach corner $::env(CORNERS) {
+    foreach kind {max_slew max_capacitance max_fanout} {
+      sta::redirect_string_begin
+      report_check_types -$kind -violators -max_count 1000000 -no_line_splits -digits 3 -scenes $corner -net $net
+      set text [sta::redirect_string_end]
+      foreach {-> slack} [regexp -all -inline {(-?[\d.]+)\s*\(VIOLATED\)} $text] {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc db_location {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + [$box xCenter] / double([llength $iterms])}]
+    set y [expr {$y + [$box yCenter] / double([llength $iterms])}]
+  }
+  return [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+}
+
+proc larger_sizes {inst} {
+  set master [$inst getMaster]
+  regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set cell [lindex [get_lib_cells [$master getName]] 0]
+  set sizes {}
+  foreach equivalent [sta::find_equiv_cells $cell] {
+    set name [get_name $equivalent]
+    set other [[ord::get_db] findMaster $name]
+    if {$other eq "NULL" || $name in $::tech(dont_use) || ![string match *_ASAP7_75t_$vt $name]} {
+      continue
+    }
+    set other_area [expr {[$other getWidth] * [$other getHeight]}]
+    if {$other_area > $area} {
+      lappend sizes [list $name $other_area]
+    }
+  }
+  return [lmap size [lsort -integer -index 1 -unique $sizes] {lindex $size 0}]
+}
+
+set nets [dict create]
+dict for {pin rows} $over {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set net [[$iterm getNet] getName]
+  if {[$iterm isOutputSignal]} {
+    dict lappend nets $net driver
+  } else {
+    dict lappend nets $net $iterm
+  }
+}
+
+set resized 0
+set buffers 0
+set repairs [open $reports/eco_repairs.txt w]
+dict for {net_name problems} $nets {
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set sta_net [get_nets $net_name]
+  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+    set inst [$driver getInst]
+    set original [[$inst getMaster] getName]
+    foreach size [larger_sizes $inst] {
+      replace_cell [get_cells [$inst getName]] $size
+      if {[net_over $sta_net] >= 0.0} {
+        break
+      }
+    }
+    if {[net_over $sta_net] >= 0.0} {
+      puts $repairs "$net_name resized [$inst getName] $original [[$inst getMaster] getName]"
+      incr resized
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] $original
+  }
+  set name eco_buffer_$buffers
+  incr buffers
+  set loads [lsearch -all -inline -not -exact $problems driver]
+  if {[llength $loads] == [llength $problems]} {
+    set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set location [db_location $loads]
+    insert_buffer -buffer_cell $eco_buffer -net $net_name -load_pins $pins -location $location \
+      -buffer_name $name -net_name $name
+    puts $repairs "$net_name buffered by $name beside [llength $loads] loads at $location"
+  } else {
+    set location [db_location [expr {$driver eq "NULL" ? [lrange [$net getBTerms] 0 0] : [list $driver]}]]
+    insert_buffer -buffer_cell $eco_buffer -net $net_name -location $location -buffer_name $name -net_name $name
+    puts $repairs "$net_name buffered by $name beside its driver at $location"
+  }
+}
+close $repairs
+puts [exec cat $reports/eco_repairs.txt]
+utl::report "eco: [dict size $nets] nets mended, $resized drivers upsized, $buffers buffers"
 
 # New cells keep two sites from their neighbours. Abutted, one of them took
 # the last access point of a flop's scan-enable pin (DRT-1231).
@@ -46,7 +207,21 @@ foreach inst [$block getInsts] {
 if {[llength $new_cells]} {
   set_placement_padding -instances [get_cells $new_cells] -left 2 -right 2
 }
+
+# Only the new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # CHANGED NETS
@@ -67,21 +242,6 @@ foreach inst [$block getInsts] {
       dict set changed_nets [$net getName] $net
     }
   }
-}
-
-# Nothing to route when the repair changed no cell.
-if {$changed_cells == 0} {
-  set summary [open $reports/eco_summary.txt w]
-  puts $summary "changed_cells 0"
-  puts $summary "rerouted_nets 0"
-  puts $summary "router_violations 0"
-  close $summary
-  puts [exec cat $reports/eco_summary.txt]
-  global_route -end_incremental
-  filler_placement $tech(fill)
-  global_connect
-  write_stage $::env(OUTPUT)
-  exit
 }
 
 # The nets of the cells within 2 um are routed again as well, so that the
@@ -204,6 +364,7 @@ if {[file exists $reports/eco_drc.rpt]} {
   close $report
 }
 set summary [open $reports/eco_summary.txt w]
+puts $summary "pins_over [dict size $over]"
 puts $summary "changed_cells $changed_cells"
 puts $summary "rerouted_nets [dict size $changed_nets]"
 puts $summary "access_retries $access_retries"

@@ -135,16 +135,20 @@ $(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/5_4_route.stamp
 	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) -no_init -no_splash -exit flow/detail_route.tcl)
 	@cat $(TOP_DIR)/reports/route_summary.txt
 
-# The last slew misses, judged on extracted parasitics, are repaired on the
-# routed database and the touched nets routed again.
+# The pins over their slew, capacitance or fanout limit on sign-off's own
+# extraction of the routed database are mended, and the touched nets routed
+# again. Sign-off extracts the database in a run of its parasitics check
+# alone, which must pass.
+TOP_ECO_SIGNOFF := $(TOP_DIR)/eco_signoff
+
 $(TOP_DIR)/5_5_eco.stamp: $(TOP_DIR)/5_4_route.odb FORCE
-	$(call write_stamp,$< $(TOP_OPENROAD_INPUTS) flow/extract.tcl flow/eco.tcl,$(ROUTE_ITERATIONS) $(TOP_GRT_ADJUSTMENTS))
+	$(call write_stamp,$< $(TOP_OPENROAD_INPUTS) flow/eco.tcl signoff/pawnee_npe.toml signoff/pawnee_npe.limits.toml,$(ROUTE_ITERATIONS) $(TOP_GRT_ADJUSTMENTS))
 
 $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_5_eco.stamp
-	$(call run_stage,5_5_extract,$(TOP_ENV) CORNERS=slow INPUT=$(TOP_DIR)/5_4_route.odb SPEF=$(TOP_DIR)/5_4_route.spef \
-	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl)
+	$(call run_stage,5_5_extract,$(SIGNOFF) run signoff/pawnee_npe.toml --only parasitics \
+	  -D odb=$(TOP_DIR)/5_4_route.odb --out $(TOP_ECO_SIGNOFF) -j $(SIGNOFF_JOBS))
 	$(call run_stage,5_5_eco,$(TOP_ENV) CORNERS="slow typical fast" INPUT=$(TOP_DIR)/5_4_route.odb OUTPUT=$@ \
-	  SPEF=$(TOP_DIR)/5_4_route.spef ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" \
+	  PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
 	@cat $(TOP_DIR)/reports/eco_summary.txt
 

@@ -3,9 +3,14 @@ design = "design.json"
 # The top holds eight partitions of about 26,000 cells each, read flat.
 patience = 4
 
+# The top's ECO stage has sign-off extract its routed database before the
+# final stage, with -D odb=build/pawnee_npe/5_4_route.odb.
+[vars]
+odb = "build/pawnee_npe/6_final.odb"
+
 [files]
 synth = "build/pawnee_npe/1_synth.v"
-odb = "build/pawnee_npe/6_final.odb"
+odb = "$odb"
 gds = "build/pawnee_npe/6_final.gds"
 
 # The partition is hardened once and placed eight times. Its views are
