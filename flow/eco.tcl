@@ -118,24 +118,31 @@ proc db_location {iterms} {
   return [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
 }
 
+# The kit names each size of a function by its drive after the last x
+# (NAND2xp5, NAND2x1, NAND2x1p5), so the sizes of a cell are the masters of
+# its stem in its own Vt, with the same pins.
 proc larger_sizes {inst} {
   set master [$inst getMaster]
-  regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
+  if {![regexp {^(\w+?)x[0-9p]+f?_ASAP7_75t_(\w+)$} [$master getName] -> stem vt]} {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
   set area [expr {[$master getWidth] * [$master getHeight]}]
-  set cell [lindex [get_lib_cells [$master getName]] 0]
   set sizes {}
-  foreach equivalent [sta::find_equiv_cells $cell] {
-    set name [get_name $equivalent]
-    set other [[ord::get_db] findMaster $name]
-    if {$other eq "NULL" || $name in $::tech(dont_use) || ![string match *_ASAP7_75t_$vt $name]} {
-      continue
-    }
-    set other_area [expr {[$other getWidth] * [$other getHeight]}]
-    if {$other_area > $area} {
-      lappend sizes [list $name $other_area]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp "^${stem}x\[0-9p\]+f?_ASAP7_75t_${vt}\$" $name] || $name in $::tech(dont_use)
+          || [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set other_area [expr {[$other getWidth] * [$other getHeight]}]
+      if {$other_area > $area} {
+        lappend sizes [list $name $other_area]
+      }
     }
   }
-  return [lmap size [lsort -integer -index 1 -unique $sizes] {lindex $size 0}]
+  return [lmap size [lsort -integer -index 1 $sizes] {lindex $size 0}]
 }
 
 set nets [dict create]
@@ -333,7 +340,12 @@ while 1 {
     error "eco: detailed route failed: $route_error"
   }
   incr access_retries
-  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  # The top's names keep their escaped brackets in the database, as the
+  # router prints them, so the name is looked up as printed first.
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "eco: DRT-1231 names $inst_name, which the database does not hold"
   }
