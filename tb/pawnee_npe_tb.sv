@@ -190,9 +190,10 @@ module pawnee_npe_tb;
 
     // Lanes 0 to 2 in any order, then lane 3. Their target and address
     // fields are ignored, so they carry random ones, and so does the
-    // partition field of a broadcast.
+    // partition field of a broadcast. A nonzero gaps puts up to that many
+    // idle NoC cycles ahead of every lane but the first.
     function void write_row(int partition, bit broadcast, int target, int address,
-                            logic [127:0] row, bit shuffle = 0);
+                            logic [127:0] row, bit shuffle = 0, int gaps = 0);
       int order [3];
       if (broadcast)
         partition = below(PARTITIONS);
@@ -208,8 +209,10 @@ module pawnee_npe_tb;
         end
       foreach (order[i])
         send(config_packet(partition, broadcast, between(1, 2), order[i], below(256),
-                           row[order[i]*32 +: 32], 14'(word())));
-      send(config_packet(partition, broadcast, target, 3, address, row[127:96], 14'(word())));
+                           row[order[i]*32 +: 32], 14'(word())),
+             i > 0 && gaps > 0 ? below(gaps + 1) : 0);
+      send(config_packet(partition, broadcast, target, 3, address, row[127:96], 14'(word())),
+           gaps > 0 ? below(gaps + 1) : 0);
     endfunction
 
     function void write_constant(int partition, bit broadcast, int index, logic [15:0] value);
@@ -972,8 +975,8 @@ module pawnee_npe_tb;
   endtask
 
   task automatic write_row(int partition, bit broadcast, int target, int address,
-                           logic [127:0] row, bit shuffle = 0);
-    source.write_row(partition, broadcast, target, address, row, shuffle);
+                           logic [127:0] row, bit shuffle = 0, int gaps = 0);
+    source.write_row(partition, broadcast, target, address, row, shuffle, gaps);
   endtask
 
   task automatic write_constant(int partition, bit broadcast, int index, logic [15:0] value);
@@ -1746,12 +1749,17 @@ module pawnee_npe_tb;
   // Each neuron is placed with the model so that V' is exactly theta (a
   // spike) or theta - 1 (none), and an error of one code in the update then
   // changes its spike. The steps take every current term to both clamps, the
-  // gates near full scale, and u through two values of k. Rows and constants
-  // are broadcast, so all eight partitions run the same neurons.
+  // gates near full scale, u through two values of k, IE and II through the
+  // range between their clamps, and the gate products next to a carry. Rows
+  // and constants are broadcast, so all eight partitions run the same neurons.
   localparam int FIELD_V = 0;
   localparam int FIELD_GE = 4;
   localparam int FIELD_GI = 5;
-  localparam int EDGE_STEPS = 8;
+  localparam int EDGE_STEPS = 11;
+
+  localparam int GATES_ANY = 0;
+  localparam int GATES_FAR = 1;    // m near full scale, h and n far from steady
+  localparam int GATES_CARRY = 2;  // all near full scale, products next to a carry
 
   logic [127:0] edge_rows [NEURONS];
 
@@ -1762,7 +1770,7 @@ module pawnee_npe_tb;
     int         ge_high;
     int         gi_low;
     int         gi_high;
-    bit         gates;     // gates and table rows near full scale
+    int         gates;     // GATES_ANY, GATES_FAR or GATES_CARRY
   } edge_plan_t;
 
   function automatic edge_plan_t edge_plan(int step);
@@ -1774,7 +1782,7 @@ module pawnee_npe_tb;
     plan.ge_high = 0;
     plan.gi_low = 0;
     plan.gi_high = 0;
-    plan.gates = 0;
+    plan.gates = GATES_ANY;
     c[C_THETA] = 16'(random_between('h4000, 'hC000));
     c[C_DE] = 16'hFFFF;
     c[C_DI] = 16'hFFFF;
@@ -1805,7 +1813,7 @@ module pawnee_npe_tb;
         c[C_KENA] = step == 4 ? 16'h7FFF : 16'h8000;
         c[C_KEK] = step == 4 ? 16'h8000 : 16'h7FFF;
         c[C_KEE] = 16'h0000;
-        plan.gates = 1;
+        plan.gates = GATES_FAR;
       end
       6: begin
         // u at the table's k: IL is kEL - u exactly, and V is searched
@@ -1818,7 +1826,7 @@ module pawnee_npe_tb;
         plan.ge_high = 2047;
         plan.gi_high = 2047;
       end
-      default: begin
+      7: begin
         // u at a random k, and random decay factors
         c[C_K] = 16'(random_word());
         c[C_GL] = 16'h0800;
@@ -1830,6 +1838,30 @@ module pawnee_npe_tb;
         plan.field = FIELD_V;
         plan.ge_high = 1023;
         plan.gi_high = 1023;
+      end
+      8, 9: begin
+        // IE (step 8) or II (step 9) anywhere between its clamps: the
+        // conductance over its whole range, a small driving term of either
+        // sign and a random decay factor. The other one is searched.
+        if (step == 8) begin
+          c[C_KEE] = 16'(random_between(-'h0C00, 'h0C00));
+          c[C_DE] = 16'(random_word());
+          plan.ge_high = 'hFFFF;
+        end else begin
+          c[C_KEI] = 16'(random_between(-'h0C00, 'h0C00));
+          c[C_DI] = 16'(random_word());
+          plan.gi_high = 'hFFFF;
+          plan.field = FIELD_GE;
+        end
+      end
+      default: begin
+        // As step 4, with every gate product within 256 codes of a carry
+        c[C_GNA] = 16'hFFFF;
+        c[C_GK] = 16'hFFFF;
+        c[C_KENA] = 16'h7FFF;
+        c[C_KEK] = 16'h8000;
+        c[C_KEE] = 16'h0000;
+        plan.gates = GATES_CARRY;
       end
     endcase
     plan.values = c;
@@ -1891,21 +1923,52 @@ module pawnee_npe_tb;
     return edge_voltage(state, values) == target && state[15:0] < values[C_THETA];
   endfunction
 
-  // With gates, m starts near full scale and h and n mostly on the far side
-  // of their steady states, so their decay products are large.
+  function automatic bit high_row(logic [127:0] row);
+    return row[15:0] >= 16'hF800 && row[31:16] >= 16'hF800 && row[47:32] >= 16'hF800;
+  endfunction
+
+  // A gate near full scale whose decay product, (gate - steady) times the
+  // row's factor, drops a low half within 256 codes of a carry, from above or
+  // below at random. The kept half then moves by one code for a small error
+  // in the low bits, and near full scale that reaches m'^3 h' and n'^4.
+  function automatic int carry_gate(int steady, int factor);
+    bit above;
+    int start;
+    above = chance(50);
+    start = random_below(2048);
+    for (int i = 0; i < 2048; i++) begin
+      int gate;
+      int low;
+      gate = 65535 - (start + i) % 2048;
+      low = int'(((longint'(gate) - steady) * factor) & 'hFFFF);
+      if (above ? low >= 'hFF00 : low < 'h0100)
+        return gate;
+    end
+    return 65535 - start;
+  endfunction
+
+  // With GATES_FAR, m starts near full scale and h and n mostly on the far
+  // side of their steady states, so their decay products are large. With
+  // GATES_CARRY the row has all three steady states near full scale.
   function automatic logic [127:0] edge_base(edge_plan_t plan);
     int v;
     int gates [3];
     logic [127:0] row;
     v = random_below(65536);
+    if (plan.gates == GATES_CARRY)
+      while (!high_row(edge_rows[v / 256]))
+        v = random_below(65536);
     row = edge_rows[v / 256];
     foreach (gates[i])
       gates[i] = random_below(65536);
-    if (plan.gates) begin
+    if (plan.gates == GATES_FAR) begin
       gates[0] = edge_gate(1);
       for (int i = 1; i < 3; i++)
         if (chance(80))
           gates[i] = edge_gate(row[16*i +: 16] < 16'h8000 ? 1 : 0);
+    end else if (plan.gates == GATES_CARRY) begin
+      foreach (gates[i])
+        gates[i] = carry_gate(int'(row[16*i +: 16]), int'(row[16*i + 48 +: 16]));
     end
     return {32'h0, 16'(random_between(plan.gi_low, plan.gi_high)),
             16'(random_between(plan.ge_low, plan.ge_high)),
@@ -1914,10 +1977,15 @@ module pawnee_npe_tb;
 
   task automatic datapath_edges();
     logic [127:0] states [NEURONS];
+    int high_rows;
+    high_rows = 0;
     for (int row = 0; row < NEURONS; row++) begin
       edge_rows[row] = edge_row();
       write_row(0, 1, 1, row, edge_rows[row], chance(30));
+      high_rows += int'(high_row(edge_rows[row]));
     end
+    if (high_rows == 0)
+      fail("no datapath edge row has all three steady states near full scale");
 
     for (int step = 0; step < EDGE_STEPS; step++) begin
       edge_plan_t plan;
@@ -1941,9 +2009,11 @@ module pawnee_npe_tb;
         fail($sformatf("datapath edge step %0d placed only %0d of %0d neurons on theta", step,
                        placed, NEURONS));
 
+      // From step 8 on, the lanes come at uneven spacing, so each waits in
+      // the staging register for an odd or an even number of cycles.
       write_constants(0, 1, plan.values);
       for (int n = 0; n < NEURONS; n++)
-        write_row(0, 1, 2, n, states[n], chance(30));
+        write_row(0, 1, 2, n, states[n], chance(30), step >= 8 ? 3 : 0);
       wait_port_idle();
       run_steps(1);
       $display("datapath edge step %0d: %0d neurons on theta, %0d spike words", step, placed,
@@ -2038,6 +2108,32 @@ module pawnee_npe_tb;
 
     configuration_in_sweep();
     run_steps(3);
+    last_partition_rounds();
+  endtask
+
+  // THE LAST PARTITION TO FINISH
+  // Each partition in turn takes the step command behind a backlog of
+  // weightless events on its own bus, so its sweep ends after those of the
+  // other seven. Only its neuron 255 fires, so no spike word holds done low
+  // once the others have finished, and done must wait for that partition's
+  // own step_done.
+  task automatic last_partition_rounds();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int target;
+      arm_neuron(p, 0, 255, WEIGHT);
+      wait_port_idle();
+      send_event(p, 255, 1, 0, WEIGHT);
+      for (int i = 0; i < 24; i++)
+        send_event(p, random_below(NEURONS), random_between(1, 15), 0, 0);
+      while (source.queue.size() > 0)
+        @(posedge clk_noc);
+      target = steps_closed + 1;
+      give_tick(5.0);
+      wait_step(target, step_limit + 100);
+      if (last_step_spikes != 1)
+        fail($sformatf("partition %0d, last to finish: %0d spike words, not 1", p, last_step_spikes));
+      wait_port_idle();
+    end
   endtask
 
   // CONFIGURATION DURING A SWEEP, OUTSIDE THE RULE
