@@ -169,3 +169,169 @@ bar again, and the four survivors above are counted against it. The corners
 run grew from 17 us to 46 us of simulated time (0.47 s to 1.33 s of wall
 time). The wall times of the twelve runs add up to 15.3 s with ``make bench``
 on this machine, against 13.9 s before.
+
+Draws on seeds 2 and 3
+----------------------
+
+The default draws left the partition on its bar, so we drew again with seeds
+2 and 3 on both levels, at af22373, from the worktree's root and with two
+threads::
+
+    signoff run signoff/npe_partition.toml --only bench,mutants --seed 2 --out build/mutants-partition-2 -j 2
+    signoff run signoff/pawnee_npe.toml --only bench,mutants --seed 2 --out build/mutants-top-2 -j 2
+
+and the same with ``--seed 3``. All four passed both bars. The partition's
+draws took 361 s and 428 s, the top's 1,211 s and 1,006 s, on a shared
+machine.
+
+========================== ============== ============== =============================
+draw                       all (bar 26)   control (14)   survivors
+========================== ============== ============== =============================
+partition, seed 2          29 of 30       19 of 20       16, 91
+partition, seed 3          28 of 30       19 of 20       2, 5, 103
+top, seed 2                26 of 30       17 of 20       13, 17, 18, 25, 91, 92, 94
+top, seed 3                26 of 30       19 of 20       5, 18, 24, 28, 98
+========================== ============== ============== =============================
+
+Both top draws sat on the bar of 26. Six survivors change what a port shows,
+and four new tests in two existing runs answer them. The run list is
+unchanged.
+
+- Partition survivor 2 (seed 3) clears bit 6 of the magnitude in Booth row 7
+  of multiplier 7, which forms the gE decay product and IE. Row 7 reads bits
+  15 to 13 of the B operand. In the eight edge steps IE sat at a clamp, was
+  zero, or took gE' under 0x0800 (a zero digit in row 7), and the decay
+  product came from dE = 0xFFFF or, in step 7, from one random dE. Edge
+  steps 8 and 9 now take IE, then II, anywhere between their
+  clamps: the conductance over its whole range, a driving term of either
+  sign under 0x0C00 and a random decay factor, with the other conductance
+  searched.
+- Partition survivor 16 (seed 2) holds bit 8 of one carry-save row of
+  multiplier 2 at one. Multiplier 2 forms n' and n'^2, and the extra 256 in
+  the product moves the kept half only when the dropped half is 0xFF00 or
+  more. Edge step 10 is step 4 with all three gates and their steady states
+  near full scale, each gate chosen so that its decay product drops a low
+  half within 256 codes of a carry, from above or from below. A one-code
+  change in n' then moves n'^4, and V', by a few codes.
+- Top survivor 24 (seed 3) inverts bit 4 at the input of the staging
+  register of lane 0 in partition 1. While the register holds, that bit
+  toggles in every cycle, so the lane reaches its commit intact only after
+  an odd number of cycles. Lanes that come back to back at the port reach
+  the partition two cycles apart, and the bench sent every row that way.
+  Edge steps 8 to 10 now send their
+  state rows with up to three idle NoC cycles ahead of each lane after the
+  first, and the placed neurons show any error in V, gE or gI.
+- Top survivors 13 and 17 (seed 2) and 18 (seed 3) lose the finish of one
+  partition in step control: ``finished[6]`` inverted in
+  ``finished | step_done``, and the spine's ``step_done`` of partition 3
+  inverted at its output and of partition 2 at its input. done then rises
+  once the other seven have finished. That changes done only when one
+  partition finishes after the others with no spike word in flight, which
+  the twelve runs never arranged. The backlog run now ends with a round for each
+  partition in which it takes the step command behind 24 weightless events
+  on its own bus and only its neuron 255 fires. done must wait for that
+  spike, which leaves after the other seven partitions are done.
+
+Each test was seen to fail on a copy of the RTL with the mutant put in by
+hand, outside the repository, in the instance the draw named. The copy holds
+all of them, each switched on by a plusarg, and with none switched on all
+twelve runs passed on it. The real RTL passed all twelve runs with the new
+bench.
+
+=================== ==================== ===================================================
+survivor            run on the copy      first failure
+=================== ==================== ===================================================
+partition 2, seed 3 corners              step 20 (edge step 8), spike words differ
+partition 16, seed 2 corners             step 22 (edge step 10), spike words differ
+top 24, seed 3      corners              step 20 (edge step 8), spike words differ
+top 13, seed 2      backlog              step 24 (partition 6 finishing last)
+top 17, seed 2      backlog              step 21 (partition 3 finishing last)
+top 18, seed 3      backlog              step 20 (partition 2 finishing last)
+=================== ==================== ===================================================
+
+The two new checks of the bench itself were seen to fail once on a copy of
+the bench: the count of edge rows with all steady states near full scale
+(with no such row allowed) and the single spike word of each last-partition
+round (with neuron 255 armed one code short).
+
+The other survivors change nothing that the bench can check at a port. For
+each we read the mutant in ``mutants.csv`` and its run's command, and ran
+the hand-made copy on all twelve runs. The copy also folds every port at
+every edge into a hash (``ev_valid``, ``ev_ready``, ``spk_valid``,
+``spk_ready`` and ``spk_data`` at each NoC edge, ``tick`` and ``done`` at
+each core edge), so a run with a mutant can be compared cycle by cycle with
+the same run without one. No proof was run for any of them.
+
+- A lost reset of the slot bank's pipeline valid bits: partition seed 2
+  survivor 91 (``capture_valid``), partition seed 3 survivor 103 and top
+  seed 3 survivors 28 and 98 (``write_valid``), and top seed 2 survivor 91
+  (``read_valid``). Every partition reset also restarts the clear, which
+  writes zero into all 256 rows of the sixteen slot macros and keeps the
+  command queue from taking anything. During the clear the macro strobes do
+  not depend on the valid bits, and ``rmw_busy`` only gates a step command,
+  which cannot be waiting. The bits run out of the pipeline within three
+  cycles, long before the clear ends. On a copy with all three reset values
+  inverted in all eight partitions, with a shadow of the bits reset as in
+  the RTL, the two differed in 27 to 650 cycles a run, always in reset or
+  clear, with no event taken and no command waiting in those cycles. All
+  twelve runs passed.
+- Partition seed 3 survivor 5 holds bit 103 of the state memory's write data
+  at zero for configuration writes. Bits 127 to 96 of the state word are
+  reserved. The datapath reads bits 95 to 0 of the state memory and writes
+  the reserved bits back as zero, and the memory's read data goes nowhere
+  else, so the bit is never read. We read this in the RTL and did not put
+  the mutant in the copy.
+- Top survivors 18 (seed 2) and 5 (seed 3) hold one slot macro's clock gate
+  open, through its test pin or its enable. The macro is then clocked in
+  idle cycles with ``ce_in`` low, which neither reads nor writes, and the
+  slot bank uses read data only in the cycle after its read. With the test
+  pin of all 128 slot gates high, all twelve runs passed and every port
+  hash equalled the unmutated copy's.
+- Top seed 2 survivors 25 and 92 hold ``ev_slot == slot`` at one in a
+  partition's slot read strobes, so a slot macro that is not current is also
+  read at every event taken. The extra read data is never selected, and the
+  read never meets a write of the same macro, since events are taken in the
+  even phase and written in the odd one. The partition's seed 2 draw set
+  the same change aside by the memory rule (its mutant 12). With all sixteen
+  compares held in all eight partitions and the single-port assertions on,
+  all twelve runs passed and every port hash equalled the unmutated copy's.
+- Top seed 2 survivor 94 holds ``!out_valid`` at zero in the first command
+  stage of partition 5's bus. A word that reaches the stage while it is
+  empty and the second stage is full then goes into the skid register, and
+  the stage takes no further word until the second stage has room, so the
+  bus holds three words instead of four. No word is lost or reordered and
+  the partition still takes one command every two cycles, so the spike
+  words are unchanged. The port does show it in time. In the copy the case
+  arose up to 1,549 times a run, all twelve runs passed, and the port hashes
+  equalled the unmutated copy's in nine runs. They differed in the three
+  runs with core resets. In reset_core ``ev_ready`` fell two packets earlier
+  at 25,176.5 ns, while the partitions cleared after the core reset of
+  25,125 ns and the event FIFO filled. The later packets and reset pulses
+  then fell at other points of their steps, and the run took 596 spike
+  words against 585.
+  No interface rule fixes how many packets the port takes before it stalls
+  or when ``ev_ready`` rises, and the port rate checks of the workload run
+  passed with the mutant, so the bench does not test it.
+
+The same draws on the new bench (acaac92), with each ``--out`` folder of its
+own::
+
+    signoff run signoff/npe_partition.toml --only bench,mutants --seed 2 --out build/mutants-partition-2-after -j 2
+
+The draws were the same mutant for mutant as before.
+
+========================== ============ ============ ============ ============
+draw                       all, before  all, after   control,     control,
+                                                     before       after
+========================== ============ ============ ============ ============
+partition, seed 2          29 of 30     30 of 30     19 of 20     19 of 20
+partition, seed 3          28 of 30     29 of 30     19 of 20     19 of 20
+========================== ============ ============ ============ ============
+
+Partition survivors 16 (seed 2) and 2 (seed 3) are caught in the corners
+run, as ``mutants.csv`` lists them::
+
+    16,all,caught,"test=corners,seed=3",rtl/npe_multiplier.sv:93: ...
+    2,all,caught,"test=corners,seed=3",rtl/npe_multiplier.sv:53: ...
+
+The partition's reruns took 326 s and 374 s.
