@@ -202,10 +202,9 @@ unchanged.
   15 to 13 of the B operand. In the eight edge steps IE sat at a clamp, was
   zero, or took gE' under 0x0800 (a zero digit in row 7), and the decay
   product came from dE = 0xFFFF or, in step 7, from one random dE. Edge
-  steps 8 and 9 now take IE, then II, anywhere between their
-  clamps: the conductance over its whole range, a driving term of either
-  sign under 0x0C00 and a random decay factor, with the other conductance
-  searched.
+  steps 8 and 9 now take IE, then II, anywhere between their clamps, with
+  the conductance over its whole range, a driving term of either sign under
+  0x0C00 and a random decay factor. The other conductance is searched.
 - Partition survivor 16 (seed 2) holds bit 8 of one carry-save row of
   multiplier 2 at one. Multiplier 2 forms n' and n'^2, and the extra 256 in
   the product moves the kept half only when the dropped half is 0xFF00 or
@@ -218,19 +217,19 @@ unchanged.
   toggles in every cycle, so the lane reaches its commit intact only after
   an odd number of cycles. Lanes that come back to back at the port reach
   the partition two cycles apart, and the bench sent every row that way.
-  Edge steps 8 to 10 now send their
-  state rows with up to three idle NoC cycles ahead of each lane after the
-  first, and the placed neurons show any error in V, gE or gI.
+  Edge steps 8 to 10 now send their state rows with up to three idle NoC
+  cycles ahead of each lane after the first, and the placed neurons show
+  any error in V, gE or gI.
 - Top survivors 13 and 17 (seed 2) and 18 (seed 3) lose the finish of one
   partition in step control: ``finished[6]`` inverted in
   ``finished | step_done``, and the spine's ``step_done`` of partition 3
   inverted at its output and of partition 2 at its input. done then rises
   once the other seven have finished. That changes done only when one
   partition finishes after the others with no spike word in flight, which
-  the twelve runs never arranged. The backlog run now ends with a round for each
-  partition in which it takes the step command behind 24 weightless events
-  on its own bus and only its neuron 255 fires. done must wait for that
-  spike, which leaves after the other seven partitions are done.
+  the twelve runs never arranged. The backlog run now ends with a round for
+  each partition in which it takes the step command behind 24 weightless
+  events on its own bus and only its neuron 255 fires. done must wait for
+  that spike, which leaves after the other seven partitions are done.
 
 Each test was seen to fail on a copy of the RTL with the mutant put in by
 hand, outside the repository, in the instance the draw named. The copy holds
@@ -238,29 +237,30 @@ all of them, each switched on by a plusarg, and with none switched on all
 twelve runs passed on it. The real RTL passed all twelve runs with the new
 bench.
 
-=================== ==================== ===================================================
-survivor            run on the copy      first failure
-=================== ==================== ===================================================
-partition 2, seed 3 corners              step 20 (edge step 8), spike words differ
-partition 16, seed 2 corners             step 22 (edge step 10), spike words differ
-top 24, seed 3      corners              step 20 (edge step 8), spike words differ
-top 13, seed 2      backlog              step 24 (partition 6 finishing last)
-top 17, seed 2      backlog              step 21 (partition 3 finishing last)
-top 18, seed 3      backlog              step 20 (partition 2 finishing last)
-=================== ==================== ===================================================
+===================== ========== =========================================
+survivor              run        first failure, spike words of the step
+===================== ========== =========================================
+partition 2, seed 3   corners    step 20 (edge step 8)
+partition 16, seed 2  corners    step 22 (edge step 10)
+top 24, seed 3        corners    step 20 (edge step 8)
+top 13, seed 2        backlog    step 24 (partition 6 finishing last)
+top 17, seed 2        backlog    step 21 (partition 3 finishing last)
+top 18, seed 3        backlog    step 20 (partition 2 finishing last)
+===================== ========== =========================================
 
 The two new checks of the bench itself were seen to fail once on a copy of
 the bench: the count of edge rows with all steady states near full scale
 (with no such row allowed) and the single spike word of each last-partition
 round (with neuron 255 armed one code short).
 
-The other survivors change nothing that the bench can check at a port. For
-each we read the mutant in ``mutants.csv`` and its run's command, and ran
-the hand-made copy on all twelve runs. The copy also folds every port at
-every edge into a hash (``ev_valid``, ``ev_ready``, ``spk_valid``,
-``spk_ready`` and ``spk_data`` at each NoC edge, ``tick`` and ``done`` at
-each core edge), so a run with a mutant can be compared cycle by cycle with
-the same run without one. No proof was run for any of them.
+The other survivors change nothing at a port that the bench can hold to a
+rule. For each we read the mutant in ``mutants.csv`` and its run's command,
+and all but one were run on the hand-made copy, in all twelve runs. The
+copy also folds every port at every edge into a hash (``ev_valid``,
+``ev_ready``, ``spk_valid``, ``spk_ready`` and ``spk_data`` at each NoC
+edge, ``tick`` and ``done`` at each core edge), so a run with a mutant can
+be compared cycle by cycle with the same run without one. No proof was run
+for any of them.
 
 - A lost reset of the slot bank's pipeline valid bits: partition seed 2
   survivor 91 (``capture_valid``), partition seed 3 survivor 103 and top
@@ -274,7 +274,7 @@ the same run without one. No proof was run for any of them.
   inverted in all eight partitions, with a shadow of the bits reset as in
   the RTL, the two differed in 27 to 650 cycles a run, always in reset or
   clear, with no event taken and no command waiting in those cycles. All
-  twelve runs passed.
+  twelve runs passed and every port hash equalled the unmutated copy's.
 - Partition seed 3 survivor 5 holds bit 103 of the state memory's write data
   at zero for configuration writes. Bits 127 to 96 of the state word are
   reserved. The datapath reads bits 95 to 0 of the state memory and writes
@@ -300,18 +300,18 @@ the same run without one. No proof was run for any of them.
   empty and the second stage is full then goes into the skid register, and
   the stage takes no further word until the second stage has room, so the
   bus holds three words instead of four. No word is lost or reordered and
-  the partition still takes one command every two cycles, so the spike
-  words are unchanged. The port does show it in time. In the copy the case
-  arose up to 1,549 times a run, all twelve runs passed, and the port hashes
-  equalled the unmutated copy's in nine runs. They differed in the three
+  the partition still takes one command every two cycles. The port shows
+  it only in time. In the copy the case arose up to 1,549 times a run, all
+  twelve runs passed, and the port hashes equalled the unmutated copy's in
+  nine runs. They differed in the three
   runs with core resets. In reset_core ``ev_ready`` fell two packets earlier
   at 25,176.5 ns, while the partitions cleared after the core reset of
   25,125 ns and the event FIFO filled. The later packets and reset pulses
   then fell at other points of their steps, and the run took 596 spike
-  words against 585.
-  No interface rule fixes how many packets the port takes before it stalls
-  or when ``ev_ready`` rises, and the port rate checks of the workload run
-  passed with the mutant, so the bench does not test it.
+  words against 585. No interface rule fixes how many packets the port
+  takes before it stalls or when ``ev_ready`` rises, and the port rate
+  checks of the workload run passed with the mutant, so the bench does not
+  test it.
 
 The same draws on the new bench (acaac92), with each ``--out`` folder of its
 own::
@@ -326,12 +326,29 @@ draw                       all, before  all, after   control,     control,
 ========================== ============ ============ ============ ============
 partition, seed 2          29 of 30     30 of 30     19 of 20     19 of 20
 partition, seed 3          28 of 30     29 of 30     19 of 20     19 of 20
+top, seed 2                26 of 30     28 of 30     17 of 20     17 of 20
+top, seed 3                26 of 30     28 of 30     19 of 20     19 of 20
 ========================== ============ ============ ============ ============
 
-Partition survivors 16 (seed 2) and 2 (seed 3) are caught in the corners
-run, as ``mutants.csv`` lists them::
+The six survivors answered above are caught where the copy failed, as
+``mutants.csv`` lists them::
 
-    16,all,caught,"test=corners,seed=3",rtl/npe_multiplier.sv:93: ...
-    2,all,caught,"test=corners,seed=3",rtl/npe_multiplier.sv:53: ...
+    partition, seed 2:  16,all,caught,"test=corners,seed=3",rtl/npe_multiplier.sv:93: ...
+    partition, seed 3:   2,all,caught,"test=corners,seed=3",rtl/npe_multiplier.sv:53: ...
+    top, seed 2:        13,all,caught,"test=backlog,seed=4",rtl/npe_step_ctrl.sv:28: ...
+    top, seed 2:        17,all,caught,"test=backlog,seed=4",rtl/npe_spine.sv:97: ...
+    top, seed 3:        18,all,caught,"test=backlog,seed=4",rtl/npe_spine.sv:99: ...
+    top, seed 3:        24,all,caught,"test=corners,seed=3",rtl/npe_cmd_queue.sv:174: ...
 
-The partition's reruns took 326 s and 374 s.
+The survivors left are the ones given a reason above. The reruns took
+326 s and 374 s on the partition and 1,086 s and 883 s on the top. The
+default-seed draws were not run again on the new bench. The new steps come
+after the old ones in their runs, and the old steps draw the same random
+values as before.
+
+The corners run grew from 46 us to 58 us of simulated time, and the backlog
+run from 20 us to 25 us. With ``make bench`` on this machine,
+under a load of about ten, the wall times of the twelve runs add up to
+16.6 s, within the 40 s that sign-off allows. ``make test`` passed on
+ea2e4ff, with the twelve bench runs, the unit benches and the 15 model
+tests.
