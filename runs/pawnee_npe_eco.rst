@@ -150,3 +150,125 @@ Open points
   and the sign-off command was not run on the result.
 - The first three passes visit the whole die however few nets are
   stripped, so the first pass alone takes 24 min.
+
+Repair on sign-off's parasitics
+-------------------------------
+
+The stage above planned its repair on repair_design, which estimates again
+every net that it reads. In an earlier run a partition output extracted at
+16.07 fF against its 15 fF budget after an estimate of 14.4 fF, and the stage
+inserted nothing for it. The stage now judges the routed top on sign-off's
+own extraction and mends each pin over its limit by hand:
+
+- The make rule runs ``signoff run signoff/pawnee_npe.toml --only parasitics``
+  on 5_4_route.odb (``-D odb=``, the new entry of ``[vars]``, whose default
+  is still 6_final.odb) into ``eco_signoff/`` of the level. The parasitics
+  check must pass, and its ``parasitics/SS.spef``, ``TT.spef`` and
+  ``FF.spef`` are read with ``read_spef -corner`` at slow, typical and fast.
+- Every pin over its slew, capacitance or fanout limit at any corner is
+  listed from ``report_check_types -violators`` at each corner
+  (``reports/eco_drv_before.txt``).
+- Each net with a pin over is mended once. A driving cell is upsized within
+  its own Vt, each size judged on the net's extracted parasitics, which a
+  new driver keeps. Where no size serves, or the driver is a partition or a
+  port, a BUFx4f goes beside the driver for a capacitance, fanout or driver
+  slew miss, and beside the loads for a slew miss at a load.
+- Only the new and resized cells are legalized, the rest being locked for
+  detailed_placement, and the incremental route follows as before.
+- With nothing over, the stage writes the routed database unchanged. The
+  stage's stamp now also hashes the sign-off configuration.
+
+The DRT-1231 retry had no use in the release runs, and stopped on its first
+use here: the router prints the top's names with their escaped brackets, as
+the database holds them, and the retry looked the cell up with the brackets
+unescaped. It now tries the printed name first.
+
+Demonstration
+~~~~~~~~~~~~~
+
+The release run 3 views and routed top have no pin over, so a scratch build
+folder was made from release run 3: its 5_4_route.odb, 1_synth.v and the
+partition's views, with ``max_capacitance`` on the partition's 15 output pins
+lowered from 15 to 11.2 fF in all three Liberty views. Nothing else was
+changed, and none of these files are in the repository. At 11.2 fF sign-off's
+extraction has two pins over, which the global-route estimate of the same
+database reads at or under the budget (capacitance at FF, fF):
+
+============================================== ========= ============ =========
+pin                                            extracted global route placement
+============================================== ========= ============ =========
+``gen_partition[6].u_partition/spk_neuron[3]`` 13.89     11.20        11.93
+``gen_partition[0].u_partition/ev_ready``      13.86     10.22        11.55
+============================================== ========= ============ =========
+
+The stage was run through its make rule at 255fc25, with the scratch folder
+as the build folder, 5 threads and sign-off at ``-j 5``::
+
+    make -o build/pawnee_npe/5_4_route.odb eco-pawnee_npe THREADS=5 SIGNOFF_JOBS=5
+
+Sign-off's extraction took 53 s and passed its parasitics check (21.42 pF
+of wire at each corner). From the stage's log::
+
+    Found 14 unannotated drivers.
+    eco: 2 pins over their slew, capacitance or fanout limit on sign-off's parasitics
+    u_spine.gen_bus\[6\].u_spike_first.in_data\[3\] buffered by eco_buffer_0 beside its driver at 238.668 179.862
+    u_spine.gen_bus\[0\].u_cmd_second.out_ready buffered by eco_buffer_1 beside its driver at 86.22 145.758
+    eco: 2 nets mended, 0 drivers upsized, 2 buffers
+    eco: 2 cells new, resized or moved, 37 cells beside them, 75 nets to route again
+    eco: DRT-1231 on u_spine.gen_bus\[0\].u_cmd_second.skid_data\[9\]_reg/SE, 221 nets around it routed again (retry 1)
+
+The 14 unannotated drivers are the ports ``ev_data[45:32]``, which drive
+nothing. Both pins over are partition outputs, so neither driver can be
+upsized, and each net got a buffer at the partition's pin. Legalization moved
+the two buffers by 0.9 um at most and no other cell. The DRT-1231 stop came 2
+min into the first route, on a scan-enable pin in bus 0's ``u_cmd_second``,
+whose ``out_ready`` net got the second buffer.
+
+The detailed route after the retry went as follows (router violations at the
+end of each pass, 5 threads):
+
+====== ============ ==========================
+pass   violations   elapsed
+====== ============ ==========================
+0      6,099        19 min
+1      1,590        24 min
+2      1,429        9 min
+3      139          7 min
+4      35           4 min
+5-8    30 to 28     under 1 min each
+9      17 at 90%    19 min so far, 23 GB
+====== ============ ==========================
+
+At 14:37, 1 h 36 min after the make command, the route was still in its 9th
+pass and had not written 5_5_eco.odb, so the router's verdict and sign-off's
+``electrical``, ``routing`` and ``timing`` checks on the result are not in
+this record.
+
+The other two paths of the repair were run on a copy of the stage's script
+cut before the route, on the same database and SPEF, with the partition's
+input ``max_transition`` lowered from 80 to 30 ps in a second scratch copy
+of the views. It found 12 partition input pins over (worst 36.5 ps at SS),
+upsized 10 drivers (INVx1 to INVx2, BUFx2 to BUFx3, BUFx3 to BUFx4f, each
+the smallest size that the extracted net passed) and put one buffer beside a
+load, in 36 s. With 45 ps no pin was over, and the session wrote the
+database unchanged in 28 s.
+
+Open points
+~~~~~~~~~~~
+
+- The route of the demonstration had not ended when this record was written,
+  so whether the two buffers route clean, and sign-off's verdict on the
+  result, are open. The first pass took 19 min for 296 stripped nets, and
+  6,099 violations after it is three times the variant's 1,841 above.
+- The upsizing and load-side buffering were not routed or judged by sign-off.
+- ``report_check_types -violators`` listed 2 pins at 11.2 fF, while the same
+  command with ``-verbose -net`` reports other partition outputs over too
+  (``gen_partition[4].u_partition/spk_valid`` at 11.92 fF at FF,
+  ``gen_partition[6].u_partition/spk_neuron[1]`` at 11.58 fF). The stage
+  repairs the pins of the first list, which is the form that sign-off's
+  electrical check reads. Which of the two is right was not settled, and
+  sign-off's electrical check was not run on 5_4_route.odb with the scratch
+  views.
+- The stage lists pins with the flow's SDC, in which ``scan_en`` is free. A
+  slew miss that only shift or functional mode's case analysis removes
+  would be repaired although sign-off would pass it.
