@@ -15,7 +15,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # PINS OVER
-# The report's default count is one pin per kind, so the count is raised.
+# Every violator is listed, whatever the report's default count.
 # A line that names a violation and does not parse stops the stage.
 proc pins_over {} {
   set over [dict create]

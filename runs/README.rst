@@ -31,7 +31,7 @@ pawnee_npe route 4           0b89c16  GDS, sign-off +33.3    0.0      +2.0    0 
 pawnee_npe route 5           bc83fe3  GDS, sign-off +29.9    0.0      +7.9    0        0     2,031.0
 npe_partition route 6, run 3 f09ade5  GDS, sign-off +21.1    0.0      +0.5    0        0     3,292.5
 pawnee_npe route 5, run 3    f09ade5  GDS, sign-off +29.9    0.0      +7.9    0        0     2,031.0
-pawnee_npe ECO 1             255fc25  ECO, scratch  +29.9    0.0      +7.9    n/a      n/a   n/a
+pawnee_npe ECO 1             255fc25  ECO, scratch  +34.8    0.0      +7.3    n/a      14    n/a
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -92,9 +92,11 @@ Notes on the rows:
 - pawnee_npe ECO 1 is the ECO stage on sign-off's own parasitics, run on a
   scratch copy of release run 3's routed top whose partition views hold the
   outputs to 11.2 fF in place of 15. Sign-off's extraction showed two
-  partition outputs over (13.89 and 13.86 fF), which the stage buffered. Its
-  timing figures are those of the routed input on sign-off's parasitics; the
-  route had not ended when the record was written (pawnee_npe_eco.rst).
+  partition outputs over, which the stage buffered. Its route ended with 14
+  router violations (the DRC column), and sign-off's electrical check then
+  failed on a third output that the reroute had lengthened, while routing
+  and the rest of timing passed ("pawnee_npe ECO stage on a database with
+  work", section "Repair on sign-off's parasitics").
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,

@@ -236,13 +236,70 @@ pass   violations   elapsed
 3      139          7 min
 4      35           4 min
 5-8    30 to 28     under 1 min each
-9      17 at 90%    19 min so far, 23 GB
+9      17 at 90%    over 19 min, 23 GB
+10-63  14 at 63     about 4 min in all
 ====== ============ ==========================
 
-At 14:37, 1 h 36 min after the make command, the route was still in its 9th
-pass and had not written 5_5_eco.odb, so the router's verdict and sign-off's
-``electrical``, ``routing`` and ``timing`` checks on the result are not in
-this record.
+The route ended after its 64 passes with 14 violations, so the stage wrote
+``eco_failed.odb``, printed ``CHECK FAILED eco: 14 router violations`` and
+exited 1, and make stopped after 97 min 31 s::
+
+    pins_over 2
+    changed_cells 2
+    rerouted_nets 296
+    access_retries 1
+    router_violations 14
+
+Eight of them (5 shorts and 3 end-of-line keep-outs on M2 to M4) lie
+between signal nets at x 83.4 to 87.9 um and y 146.3 to 147.4 um, beside
+the ``ev_ready`` buffer at (86.2, 145.8) um. The other
+six are metal spacing on M1 and M2 between VDD and clk_core's west trunk
+(``clk_core_west4447`` at the clock pins of ``done_reg`` and
+``u_step_ctrl.tick_registered_reg``, ``clk_core_trunk_west4441``), away
+from both buffers.
+
+Sign-off's ``electrical``, ``routing`` and ``timing`` checks were run on
+that database with the scratch views::
+
+    signoff run signoff/pawnee_npe.toml --only electrical,routing,timing \
+      -D odb=build/pawnee_npe/eco_failed.odb --out build/signoff_eco -j 5
+
+    PASS  parasitics   3 of 3 items passed, 59 s
+    FAIL  electrical   7 of 13 items passed, 59 s
+            fail capacitance/func/SS: 1 pins over; worst gen_partition[6].u_partition/spk_neuron[2] 13.97 fF (at most 11.2)
+            fail capacitance/shift/FF: 1 pins over; worst gen_partition[6].u_partition/spk_neuron[2] 14.14 fF (at most 11.2)
+    PASS  corners      11 of 11 items passed, 59 s
+    PASS  slack        30 of 30 items passed, 59 s
+    PASS  constrained  19 of 19 items passed, 108 s
+    PASS  clocks       16 of 16 items passed, 108 s
+    PASS  exceptions   3 of 3 items passed, 108 s
+    PASS  sdc          23 of 23 items passed, 108 s
+    PASS  routing      6 of 6 items passed, 277 s
+    SIGNOFF FAIL pawnee_npe (not signed off): 8 passed; failed: electrical; ...
+
+The run took 4 min 38 s. Setup slack is +34.8 ps at SS and hold +7.3 ps at
+FF in the functional mode. Sign-off's routing check finds 0 shorts and 0
+rule violations where the router reports 14. The DRC deck was not run, so
+whether those 14 are in the layout was not checked.
+
+Both pins that the stage buffered are no longer over. A third partition
+output is over instead at every corner in both modes:
+``gen_partition[6].u_partition/spk_neuron[2]``, which extracted at 9.27 fF
+on 5_4_route.odb and 13.97 fF after the stage, both at SS. It was not
+buffered. It is probably one of the nets of the cells within 2 um of the
+first buffer, which sits at partition 6's pins and whose neighbours' nets
+the stage strips and routes again, but the list of stripped nets was not
+written, so this was not checked.
+
+========================================= ============== ===============
+sign-off's extraction, SS                 5_4_route.odb  after the stage
+========================================= ============== ===============
+``gen_partition[6]`` ``spk_neuron[3]``    13.73 fF       not over
+``gen_partition[0]`` ``ev_ready``         13.43 fF       not over
+``gen_partition[6]`` ``spk_neuron[2]``    9.27 fF        13.97 fF
+pins over 11.2 fF                         2              1
+router violations                         0              14
+========================================= ============== ===============
 
 The other two paths of the repair were run on a copy of the stage's script
 cut before the route, on the same database and SPEF, with the partition's
@@ -256,10 +313,15 @@ database unchanged in 28 s.
 Open points
 ~~~~~~~~~~~
 
-- The route of the demonstration had not ended when this record was written,
-  so whether the two buffers route clean, and sign-off's verdict on the
-  result, are open. The first pass took 19 min for 296 stripped nets, and
-  6,099 violations after it is three times the variant's 1,841 above.
+- The demonstration's route did not converge: 14 violations remain, 8 beside
+  the ``ev_ready`` buffer and 6 on the clock trunk. The first pass took 19 min for 296 stripped nets, and 6,099
+  violations after it is three times the variant's 1,841 above. A second
+  round of the retry's idea (strip the nets at each violation and route
+  again) was not tried.
+- The stage runs once. A net that it strips and routes again can come back
+  over its limit, as ``spk_neuron[2]`` did, and only sign-off then sees it.
+  Stripping only the changed cells' nets, as the variant above does, would
+  narrow this, and was not tried with the new repair.
 - The upsizing and load-side buffering were not routed or judged by sign-off.
 - ``report_check_types -violators`` listed 2 pins at 11.2 fF, while the same
   command with ``-verbose -net`` reports other partition outputs over too
