@@ -33,6 +33,7 @@ npe_partition route 6, run 3 f09ade5  GDS, sign-off +21.1    0.0      +0.5    0 
 pawnee_npe route 5, run 3    f09ade5  GDS, sign-off +29.9    0.0      +7.9    0        0     2,031.0
 npe_partition cts 2          c762f9b  global route  +25.3    0.0      +17.5   0        n/a   3,253.3
 npe_partition route 7        21c29ed  GDS, sign-off +10.8    0.0      +12.1   0        0     3,329.9
+pawnee_npe ECO 1             255fc25  ECO, scratch  +34.8    0.0      +7.3    n/a      14    n/a
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -101,6 +102,14 @@ Notes on the rows:
   (+20.0 ps), the sign-off command passed all 29 checks, and hold at FF rose
   from +0.5 to +12.1 ps. Setup fell to +10.8 ps on the same gated-to-ungated
   path as route 6's worst (npe_partition_margins.rst).
+- pawnee_npe ECO 1 is the ECO stage on sign-off's own parasitics, run on a
+  scratch copy of release run 3's routed top whose partition views hold the
+  outputs to 11.2 fF in place of 15. Sign-off's extraction showed two
+  partition outputs over, which the stage buffered. Its route ended with 14
+  router violations (the DRC column), and sign-off's electrical check then
+  failed on a third output that the reroute had lengthened, while routing
+  and the rest of timing passed ("pawnee_npe ECO stage on a database with
+  work", section "Repair on sign-off's parasitics").
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,
