@@ -742,8 +742,8 @@ Flow requirements
 
 The flow's own estimates must track the routed result, so that its repairs
 aim at what sign-off will time. Both tables come from the partition of the
-clean ``make signoff`` run at 0b89c16 (npe_partition route 6), in the
-functional mode at SS, which sign-off times at 1 GHz. ``scan_en`` is held
+clean ``make signoff`` run at 0a861e3 (npe_partition route 7, release run 4),
+in the functional mode, which sign-off times at 1 GHz. ``scan_en`` is held
 low while the flow writes its endpoint tables, so the scan-enable pins are in
 neither table.
 
@@ -760,63 +760,72 @@ extraction uses the kit's rules (``make correlate-npe_partition``).
 endpoints           count     within    mean      p90 of the
                               15 ps     (ps)      magnitude (ps)
 =================== ========= ========= ========= ===============
-all                 1,000     596       -0.2      26.5
-slot macro inputs   564       280       -6.0      26.5
-register data pins  409       301       +6.2      24.1
-clock-gate enables  27        15        +22.2     62.7
+all                 1,000     508       -2.8      26.1
+slot macro inputs   566       193       -10.5     25.7
+register data pins  411       301       +6.4      26.4
+clock-gate enables  23        14        +19.0     59.0
 =================== ========= ========= ========= ===============
 
 A difference is the estimate minus the extracted slack. The requirement is
-not met: 596 endpoints lie within 15 ps. The slot macros' inputs read
-pessimistic through the estimate's pin-to-gcell stubs on their short nets.
-Estimating the nets under 5 um from their Steiner tree instead put 769 of
-route 4's 1,000 endpoints within 15 ps, against 377 for the flow's estimate
-on the same endpoints, and 752 of route 6's against 596
-(``make correlate-short-npe_partition``). The rest of the error lies in the
-long nets' layer capacitance (npe_partition RC correlation record, fourth
-attempt).
+not met: 508 endpoints lie within 15 ps, against 596 on route 6. The slot
+macros' inputs read pessimistic through the estimate's pin-to-gcell stubs on
+their short nets, and route 7 lost its endpoints there (193 within 15 ps,
+against 280); why they moved was not studied. Estimating the nets under 5 um
+from their Steiner tree instead put 769 of route 4's 1,000 endpoints within
+15 ps, against 377 for the flow's estimate on the same endpoints, 752 of
+route 6's against 596, and 751 of route 7's against 508, with 491 of the
+slot macro inputs (``make correlate-short-npe_partition``). The rest of the
+error lies in the long nets' layer capacitance (npe_partition RC correlation
+record, fourth attempt).
 
 Stage margins
 ~~~~~~~~~~~~~
 
 Each checkpoint repairs setup to a margin that covers the 90th percentile of
 the slack lost before the next checkpoint, over the 1,000 worst endpoints of
-the later one. The margins were derived from route 4's functional endpoints
-(npe_partition stage margins record) and checked on route 6 by
-``make margins-npe_partition``.
+the later one. The setup margins were derived from route 4's functional
+endpoints (npe_partition stage margins record). Hold is repaired at both
+corners from the tree on, to 20 ps, and each stage repeats its last round
+until its legal or freshly routed database keeps that. The tree's hold is
+compared with the first estimate at global route, and the global-route hold
+with extraction. ``make margins-npe_partition`` checks both on route 7.
 
-============== ========= ============ ============== ===============
-checkpoint     margin    WNS reached  loss after it  derived from
-               (ps)      (ps)         p90 (ps)       (route 4, p90)
-============== ========= ============ ============== ===============
-placement      30        +44.8        +21.4          +25.0
-clock tree     30        +37.2        +12.9          +18.7
-global route   25        +35.7        +23.5          +12.3
-============== ========= ============ ============== ===============
+============== ===== ========= ============ ============== ===============
+checkpoint     check margin    WNS reached  loss after it  derived from
+                     (ps)      (ps)         p90 (ps)       (route 4, p90)
+============== ===== ========= ============ ============== ===============
+placement      setup 30        +44.8        +21.4          +25.0
+clock tree     setup 30        +37.2        +12.3          +18.7
+global route   setup 25        +35.7        +21.5          +12.3
+clock tree     hold  20        +20.0        +14.1          n/a
+global route   hold  20        +20.0        +3.3           n/a
+============== ===== ========= ============ ============== ===============
 
-Every setup margin is met at its checkpoint and covers the loss after it.
-Hold is repaired at FF to 20 ps. The tree stage reached +17.8 ps and the
-global-route stage +13.0 ps, short of that margin, and the final stage read
-+5.7 ps at FF on the extracted partition.
+Every margin is met at its checkpoint and covers the loss after it. The hold
+margin keeps 20 ps, above the losses after it, since the partition's hold
+inside the top reads 4 to 6 ps worse than alone. The partition's sign-off
+read +12.1 ps of hold at FF on route 7.
 
 Known weaknesses
 ----------------
 
 - The RC correlation above is not met, after four attempts.
-- Hold at FF is thin at the partition's ports. Sign-off reads +0.5 ps on
-  ``rst_n`` of the partition, timed from the mean clock arrival with no
-  outside delay, and the flat timing of both levels, which launches it from
-  the spine's register, reads +5.7 ps.
+- The partition's worst setup path, +10.8 ps at SS on route 7, runs from a
+  register behind a clock gate to one on the register tree. The two trees
+  part at the clock pin and meet only in their mean arrival, and hold repair
+  put a delay cell on the shared launch. One trunk for both lost 10 ps of
+  WNS elsewhere, so the flow keeps its tree (npe_partition clock tree 2
+  record).
 - The four-state check is optimistic wherever the RTL branches on an unknown.
   Its power-up part, six register fills that must give the same port and
   memory trace, caught 13 of 15 registers taken out of their reset on
   scratch copies. The resets of ``read_valid`` and ``above`` can be removed
   unseen, and some removed resets show under one fill only.
-- The partition's mutant draw is caught at 26 of 30 against an 85% bar, and
-  the catches of the newest bench steps rest on one seed of the corners run.
-- The ECO stage plans its repair on the estimate, so a pin over its limit on
-  the extraction alone can stay over after its route. The tree stage's
-  capacitance margin keeps the top's partition outputs clear of that case.
+- The partition's default mutant draw is caught at 26 of 30 against an 85%
+  bar. Draws on two more seeds reached 30 and 29 of 30 on the partition and
+  28 of 30 twice on the top once four tests were added, and their remaining
+  survivors change no port or only the timing of ``ev_ready`` (bench mutants
+  record).
 - Every timing exception is listed with its reason in the constraints. Inside
   one clock there are two kinds. ``scan_en`` is held constant by case
   analysis in the sign-off modes, which the engine's bench backs by failing

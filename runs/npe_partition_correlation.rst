@@ -598,3 +598,23 @@ scales set low. The figure, 752 of 1,000, stays short of 900, so the flow
 keeps its estimate and the requirement stays open in signoff/pending with
 the flow's figure, 596. The clock-gate enables are not moved by either
 estimate.
+
+Route 7
+-------
+
+Release run 4 built route 7, with the spare cells and the hold repair that
+repeats until the legal or freshly routed database keeps 20 ps. Its flow
+estimate puts 508 of the 1,000 worst endpoints within 15 ps, against 596 on
+route 6, and the slot macros' inputs lost the most (193 of 566 against 280
+of 564, mean -10.5 against -6.0 ps). Why they moved was not studied. The
+short-net estimate, run on the same databases in a copy of the build folder
+(``make correlate-short-npe_partition``), reads::
+
+    within_15_ps 751
+    mean_difference_ps +6.7
+    group clock_gate_enable 23 12 +21.2 55.8
+    group flop_D 411 248 +15.0 31.5
+    group macro_input 566 491 +0.1 17.2
+
+which is route 6's figure again (752). The requirement stays open with the
+flow's figure, 508.
