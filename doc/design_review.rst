@@ -148,3 +148,86 @@ bench list.
      - Configuration is legal only while ``done`` is high and must be accepted
        before the next tick. The bench asserts the rule at the port.
      - Bench assertion in every run.
+
+Reading of release 1.1
+----------------------
+
+A reading of what landed at release 1.1 gave the findings L1 to L6. The last
+column names the run or check that covers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 6 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A script of the project counted the router's own DRC markers on the
+       routed databases and listed the count as a weakness beside the
+       sign-off command's routing check, which already runs that checker with
+       the technology's rules and passed on both levels.
+     - low
+     - The script, its record and the weakness are gone. The documents cite
+       the routing check of the sign-off command.
+     - Sign-off ``routing`` in the release 1.2 run (runs/release_2.rst).
+   * - L2
+     - Neither level has a spare cell, so any change after hand-off reopens
+       the base layers.
+     - high
+     - Spare clusters over the partition's datapath and accumulate channel
+       and along the top's spine, created after global placement with tied
+       inputs, logic and ties ``dont_touch`` and flops free (specification,
+       "Spare cells"). The integration notes list them.
+     - The release 1.2 run with the spares in, and the generated spare
+       tables.
+   * - L3
+     - The ECO stage plans its repair on the estimate, so a pin over its limit
+       only on the extraction stays over (``spk_neuron[5]`` of partition 7 at
+       16.07 fF against 15 fF in release run 1).
+     - high
+     - The stage reads the sign-off command's own parasitics of the routed
+       database at each corner and mends every pin over its slew,
+       capacitance or fanout limit on them.
+     - The top's ECO record (runs/pawnee_npe_eco.rst), on a database with
+       one budget tightened.
+   * - L4
+     - The partition's hold margin is stated and not checked. The tree and
+       global-route checkpoints missed it, and the flow times its inputs
+       without the driver that sign-off uses, so sign-off read +0.5 ps on
+       ``rst_n`` at FF.
+     - medium
+     - The stage margins check hold at the tree and global-route
+       checkpoints. The flow times hold from the BUFx4 driver, and the tree
+       and global-route stages repeat their hold repair until the legal or
+       freshly routed database keeps the margin.
+     - ``make margins-npe_partition`` in the release 1.2 run, and its run on
+       a bad input (runs/npe_partition_margins.rst).
+   * - L5
+     - The partition's worst setup path loses about 150 ps to a launch behind
+       a clock gate (258 ps) against a capture on the register tree (197 ps),
+       with no common path, and to a 90 ps hold cell.
+     - medium
+     - The tree builder puts the 53 register gates on a tree of its own and
+       the free registers on a second net forked at the clock port, and meets
+       the two only in their mean arrival. Hold repair put the delay cell on
+       the launch register's output, which a 1.3 ps hold shortfall to
+       ``total_q[1]`` at FF shares with the carry path. One trunk for both,
+       with the gates tapped to meet the free registers, won 3 to 4 ps on
+       this path and 159 clock buffers but lost 10 ps of WNS at both
+       checkpoints to hold cells on two other paths, so the flow keeps its
+       tree.
+     - The tree and global-route checkpoints of the second clock-tree record
+       (runs/npe_partition_cts_2.rst).
+   * - L6
+     - The views carry the 80 ps input edge unchanged into TT and FF. A copied
+       build folder reads the original's files. The partition's mutant draw
+       sits on its bar on one seed.
+     - low
+     - The one limit is kept, with its reason (specification, "Partition pin
+       budgets"). Paths inside the build folder are relative. Two more seeds
+       were drawn on each level.
+     - The release 1.2 run's stamps, and the mutant record
+       (runs/bench_mutants.rst).

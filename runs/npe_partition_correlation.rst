@@ -607,8 +607,9 @@ repeats until the legal or freshly routed database keeps 20 ps. Its flow
 estimate puts 508 of the 1,000 worst endpoints within 15 ps, against 596 on
 route 6, and the slot macros' inputs lost the most (193 of 566 against 280
 of 564, mean -10.5 against -6.0 ps). Why they moved was not studied. The
-short-net estimate, run on the same databases in a copy of the build folder
-(``make correlate-short-npe_partition``), reads::
+short-net estimate, run in the trial build of route 7, whose final DEF equals
+the release run's byte for byte (``make correlate-short-npe_partition``),
+reads::
 
     within_15_ps 751
     mean_difference_ps +6.7
