@@ -1,6 +1,8 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 set block [ord::get_db_block]
+set round $::env(ECO_ROUND)
+set prefix $reports/eco_round$round
 
 # SIGN-OFF PARASITICS
 # The routed database is judged on sign-off's own extraction of it, one SPEF
@@ -48,22 +50,33 @@ proc write_pins_over {over path} {
   close $file
 }
 
-set over [pins_over]
-write_pins_over $over $reports/eco_drv_before.txt
-utl::report "eco: [dict size $over] pins over their slew, capacitance or fanout limit on sign-off's parasitics"
-puts [exec cat $reports/eco_drv_before.txt]
-
-# Nothing over: the routed database goes on unchanged.
-if {![dict size $over]} {
-  set summary [open $reports/eco_summary.txt w]
-  puts $summary "pins_over 0"
-  puts $summary "changed_cells 0"
-  puts $summary "rerouted_nets 0"
-  puts $summary "router_violations 0"
+proc write_summary {figures} {
+  set summary [open ${::prefix}_summary.txt w]
+  puts $summary "round $::round"
+  foreach {name value} $figures {
+    puts $summary "$name $value"
+  }
   close $summary
-  puts [exec cat $reports/eco_summary.txt]
+}
+
+set over [pins_over]
+write_pins_over $over ${prefix}_drv.txt
+utl::report "eco: round $round, [dict size $over] pins over their slew, capacitance or fanout limit on sign-off's parasitics"
+puts [exec cat ${prefix}_drv.txt]
+
+# Nothing over: the database goes on unchanged.
+if {![dict size $over]} {
+  write_summary {pins_over 0}
   write_stage $::env(OUTPUT)
   exit
+}
+
+# Each repair is judged on a new extraction in the next round, so pins still
+# over in the round after the last repair fail the stage.
+if {$round > $::env(ECO_ROUNDS)} {
+  write_summary [list pins_over [dict size $over]]
+  puts "CHECK FAILED eco: [dict size $over] pins over their limits after $::env(ECO_ROUNDS) rounds of repair"
+  exit 1
 }
 
 # CELLS BEFORE
@@ -158,7 +171,7 @@ dict for {pin rows} $over {
 
 set resized 0
 set buffers 0
-set repairs [open $reports/eco_repairs.txt w]
+set repairs [open ${prefix}_repairs.txt w]
 dict for {net_name problems} $nets {
   set net [[ord::get_db_block] findNet $net_name]
   set driver "NULL"
@@ -200,7 +213,7 @@ dict for {net_name problems} $nets {
   }
 }
 close $repairs
-puts [exec cat $reports/eco_repairs.txt]
+puts [exec cat ${prefix}_repairs.txt]
 utl::report "eco: [dict size $nets] nets mended, $resized drivers upsized, $buffers buffers"
 
 # New cells keep two sites from their neighbours. Abutted, one of them took
@@ -232,9 +245,25 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED NETS
-# Every net of a new, resized or moved cell loses its wires, so that the
-# global and detailed routers route it again.
-set changed_nets [dict create]
+# Only the nets of new, resized or moved cells lose their wires. Stripping
+# the nets of every cell within 2 um as well handed the router the
+# partition's port nets in the densest pin field of the top, where its route
+# did not converge. Every stripped net is listed with its reason.
+set stripped [dict create]
+close [open ${prefix}_stripped.txt w]
+
+proc strip_nets {nets reason} {
+  set report [open ${::prefix}_stripped.txt a]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::stripped [$net getName] $reason
+    puts $report [format "%-60s %s" [$net getName] $reason]
+  }
+  close $report
+}
+
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -243,150 +272,127 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed_cells
+  set cell_nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
+      lappend cell_nets $net
     }
   }
+  strip_nets $cell_nets "cell $name"
 }
-
-# The nets of the cells within 2 um are routed again as well, so that the
-# router is free to reach their pins.
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    set box [$inst getBBox]
-    set reach [ord::microns_to_dbu 2.0]
-    lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $changed_boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-          dict set changed_nets [$net getName] $net
-        }
-      }
-      break
-    }
-  }
-}
-foreach net [dict values $changed_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::report "eco: $changed_cells cells new, resized or moved, $neighbours cells beside them, [dict size $changed_nets] nets to route again"
+utl::report "eco: $changed_cells cells new, resized or moved, [dict size $stripped] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # ROUTE
-# The detailed router can stop on a pin with no access point (DRT-1231), on
-# a net that was not touched, once a new cell or a rerouted neighbour takes
-# the pin's last access. The nets of that pin's cell and of the cells within
-# 2 um of it then lose their wires as well, and the route runs again, up to
-# three times.
-proc nets_near {inst reach_um} {
+# Two kinds of stop lead to another route, up to ECO_ROUTE_RETRIES in all,
+# each time after the nets concerned have lost their wires. The router can
+# stop on a pin with no access point (DRT-1231) on a net that was not
+# touched, and then that pin's net is routed again. It can end with
+# violations on wires that it read, such as the clock tree's non-default
+# spacing at a register's clock pin, which its repair passes do not clear,
+# and then the nets named in its report are routed again.
+proc route_markers {path} {
+  if {![file exists $path]} {
+    error "eco: the detailed router wrote no report ($path)"
+  }
   set block [ord::get_db_block]
-  set box [$inst getBBox]
-  set reach [ord::microns_to_dbu $reach_um]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
+  set report [open $path]
+  set text [read $report]
+  close $report
   set nets [dict create]
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] isBlock]} {
+  foreach line [split $text \n] {
+    if {![regexp {^\s*srcs:} $line]} {
       continue
     }
-    set b [$other getBBox]
-    if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] >= $y0 && [$b yMin] <= $y1} {
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-          dict set nets [$net getName] $net
-        }
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: the router's report names $name, which the database does not hold"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
       }
     }
   }
-  return $nets
+  return [list [regexp -all -line {^violation type:} $text] [dict values $nets]]
 }
 
 set layers [join [dict get $routing_layers $top] -]
-set access_retries 0
+set drc_report ${prefix}_drc.rpt
+set retries 0
 while 1 {
   set_routing_layers -signal $layers -clock $layers
+  file delete $drc_report
   utl::teeStringBegin
   set route_failed [catch {
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   } route_error]
   set route_log [utl::teeStringEnd]
-  if {!$route_failed} {
+
+  if {$route_failed} {
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+      error "eco: detailed route failed: $route_error"
+    }
+  } else {
+    lassign [route_markers $drc_report] violations marker_nets
+    if {!$violations} {
+      break
+    }
+  }
+  if {$retries >= $::env(ECO_ROUTE_RETRIES)} {
     break
   }
-  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]
-      || $access_retries >= 3} {
-    error "eco: detailed route failed: $route_error"
-  }
-  incr access_retries
+  incr retries
+
   # The top's names keep their escaped brackets in the database, as the
   # router prints them, so the name is looked up as printed first.
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$route_failed} {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $inst_name/$pin_name, which has no net in the database"
+    }
+    set more [list [$iterm getNet]]
+    set reason "DRT-1231 $inst_name/$pin_name, retry $retries"
+  } else {
+    if {![llength $marker_nets]} {
+      break
+    }
+    set more $marker_nets
+    set reason "router violation, retry $retries"
   }
-  if {$inst eq "NULL"} {
-    error "eco: DRT-1231 names $inst_name, which the database does not hold"
-  }
-  set more [nets_near $inst 2.0]
-  utl::report "eco: DRT-1231 on $inst_name/$pin_name, [dict size $more] nets around it routed again (retry $access_retries)"
+  utl::report "eco: $reason, [llength $more] nets routed again"
   if {$top eq "pawnee_npe"} {
     set_routing_layers -signal M2-M8
   }
   global_route -start_incremental
-  foreach net [dict values $more] {
-    dict set changed_nets [$net getName] $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  strip_nets $more $reason
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+}
+
+# RESULT
+# The next round judges the routed database on a new extraction.
+set figures [list pins_over [dict size $over] nets_mended [dict size $nets] changed_cells $changed_cells \
+  stripped_nets [dict size $stripped] route_retries $retries]
+if {$route_failed} {
+  write_summary [concat $figures router_violations stopped]
+  puts "CHECK FAILED eco: detailed route stopped on DRT-1231 at $inst_name/$pin_name after $retries retries"
+  exit 1
+}
+write_summary [concat $figures router_violations $violations]
+puts [exec cat ${prefix}_summary.txt]
+if {$violations} {
+  write_stage $level_dir/eco_failed.odb
+  puts "CHECK FAILED eco: route ended with $violations router violations after $retries retries"
+  exit 1
 }
 filler_placement $tech(fill)
 global_connect
-
-# RESULT
-# The final stage extracts the repaired database and reports its slew.
-
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set report [open $reports/eco_drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $report]]
-  close $report
-}
-set summary [open $reports/eco_summary.txt w]
-puts $summary "pins_over [dict size $over]"
-puts $summary "changed_cells $changed_cells"
-puts $summary "rerouted_nets [dict size $changed_nets]"
-puts $summary "access_retries $access_retries"
-puts $summary "router_violations $violations"
-close $summary
-puts [exec cat $reports/eco_summary.txt]
-
-if {$violations} {
-  write_stage $level_dir/eco_failed.odb
-  puts "CHECK FAILED eco: $violations router violations"
-  exit 1
-}
-write_stage $::env(OUTPUT)
+write_stage $::env(ROUND_OUTPUT)

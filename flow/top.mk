@@ -138,19 +138,43 @@ $(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/5_4_route.stamp
 # The pins over their slew, capacitance or fanout limit on sign-off's own
 # extraction of the routed database are mended, and the touched nets routed
 # again. Sign-off extracts the database in a run of its parasitics check
-# alone, which must pass.
+# alone, which must pass. Each round judges the database of the round before
+# on a new extraction, so a repair that a reroute undoes is seen. The stage
+# fails with pins still over after ECO_ROUNDS repairs, or with a route that
+# ends with violations after ECO_ROUTE_RETRIES new routes. With nothing over,
+# the first round writes the routed database unchanged.
+ECO_ROUNDS ?= 3
+ECO_ROUTE_RETRIES ?= 2
 TOP_ECO_SIGNOFF := $(TOP_DIR)/eco_signoff
 
 $(TOP_DIR)/5_5_eco.stamp: $(TOP_DIR)/5_4_route.odb FORCE
-	$(call write_stamp,$< $(TOP_OPENROAD_INPUTS) flow/eco.tcl signoff/pawnee_npe.toml signoff/pawnee_npe.limits.toml,$(ROUTE_ITERATIONS) $(TOP_GRT_ADJUSTMENTS))
+	$(call write_stamp,$< $(TOP_OPENROAD_INPUTS) flow/eco.tcl signoff/pawnee_npe.toml signoff/pawnee_npe.limits.toml,$(ROUTE_ITERATIONS) $(TOP_GRT_ADJUSTMENTS) $(ECO_ROUNDS) $(ECO_ROUTE_RETRIES))
 
 $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_5_eco.stamp
-	$(call run_stage,5_5_extract,$(SIGNOFF) run signoff/pawnee_npe.toml --only parasitics \
-	  -D odb=$(TOP_DIR)/5_4_route.odb --out $(TOP_ECO_SIGNOFF) -j $(SIGNOFF_JOBS))
-	$(call run_stage,5_5_eco,$(TOP_ENV) CORNERS="slow typical fast" INPUT=$(TOP_DIR)/5_4_route.odb OUTPUT=$@ \
-	  PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" \
-	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
-	@cat $(TOP_DIR)/reports/eco_summary.txt
+	@mkdir -p $(@D)/logs
+	@rm -rf $@ $(TOP_DIR)/5_5_eco_round*.odb $(TOP_DIR)/eco_failed.odb $(TOP_DIR)/reports/eco_* $(TOP_ECO_SIGNOFF)
+	@input=$(TOP_DIR)/5_4_route.odb; \
+	for round in $$(seq $$(( $(ECO_ROUNDS) + 1 ))); do \
+	  echo "== 5_5_extract_$$round $(@D)"; \
+	  start=$$(date +%s); \
+	  $(SIGNOFF) run signoff/pawnee_npe.toml --only parasitics -D odb=$$input --out $(TOP_ECO_SIGNOFF)/round$$round \
+	    -j $(SIGNOFF_JOBS) 2>&1 | tee $(@D)/logs/5_5_extract_$$round.log > /dev/null \
+	    || { tail -30 $(@D)/logs/5_5_extract_$$round.log; exit 1; }; \
+	  echo "5_5_extract_$$round $$(( $$(date +%s) - start )) s" | tee -a $(@D)/logs/times.txt; \
+	  echo "== 5_5_eco_$$round $(@D)"; \
+	  start=$$(date +%s); \
+	  $(TOP_ENV) CORNERS="slow typical fast" INPUT=$$input OUTPUT=$@ ROUND_OUTPUT=$(TOP_DIR)/5_5_eco_round$$round.odb \
+	    ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) \
+	    PARASITICS=$(TOP_ECO_SIGNOFF)/round$$round/parasitics ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	    GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 \
+	    | tee $(@D)/logs/5_5_eco_$$round.log > /dev/null || { tail -30 $(@D)/logs/5_5_eco_$$round.log; exit 1; }; \
+	  echo "5_5_eco_$$round $$(( $$(date +%s) - start )) s" | tee -a $(@D)/logs/times.txt; \
+	  cat $(TOP_DIR)/reports/eco_round$${round}_summary.txt; \
+	  if [ -f $@ ]; then exit 0; fi; \
+	  input=$(TOP_DIR)/5_5_eco_round$$round.odb; \
+	  [ -f $$input ] || { echo "CHECK FAILED eco: round $$round wrote no database"; exit 1; }; \
+	done; \
+	echo "CHECK FAILED eco: no verdict after round $$round"; exit 1
 
 # The GDS merges the partition's own layout into its eight instances.
 $(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_5_eco.odb $(PARTITION_GDS) FORCE
