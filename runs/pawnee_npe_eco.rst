@@ -334,3 +334,98 @@ Open points
 - The stage lists pins with the flow's SDC, in which ``scan_en`` is free. A
   slew miss that only shift or functional mode's case analysis removes
   would be repaired although sign-off would pass it.
+
+Rounds and a converging route
+-----------------------------
+
+The demonstration left two faults: the route ended with 14 router
+violations, and a partition output that the stage had not touched came out
+over its budget. We read the router's report and compared 5_4_route.odb with
+the demonstration's eco_failed.odb net by net, segment by segment and via by
+via.
+
+Cause
+~~~~~
+
+The stage handed the router 296 nets. Four were the nets of the two
+buffers, 71 were the nets of the cells within 2 um of them, and 221 were the
+nets of the cells within 2 um of the scan-enable pin where the first route
+stopped with DRT-1231 (``skid_data[9]_reg/SE`` of bus 0's ``u_cmd_second``
+at (230.2, 154.2) um). That pin is 25 um from the nearer buffer, so the stop
+was on wiring that the stage had not touched.
+
+The 71 neighbour nets include the port nets on partition 0's north edge
+(``ev_data[*]``, ``spk_ready``). They run from a row of port buffers into
+the partition's pins, between VSS via stacks from M7 at x 83.3 and 88.7 um.
+The 8 violations beside the ``ev_ready`` buffer are two M3 shorts of these
+nets with the via stack at 83.3 um, and shorts and end-of-line keep-outs
+between pairs of them on M2 and M4, seven nets in all. The release route had
+laid the same nets there without a violation.
+
+The other 6 violations are on wiring that neither route changed.
+``clk_core_west4447`` and ``clk_core_trunk_west4441`` have the same segments
+and vias at all 6 markers in both databases. Each marker is a clock pin's
+stub on M1 or M2, drawn at the default width, 0.027 um from a VDD rail or
+the register's own M1. That is over the LEF's 0.018 um spacing and under the
+0.036 um of the tree's rule (CTS_NDR_0), which the router applies to the
+stub when it reads it back. Sign-off's routing check holds these nets to the
+LEF's spacing and found none of them.
+
+The router did not keep to the nets that it was given. Of the 12,971 signal
+and clock nets, 6,572 have other wires in the result, and 6,372 of these
+were never stripped (267 of them clock nets). ``spk_neuron[2]`` of
+partition 6 is one of them. Its net, bus 6's ``in_data[2]``, was not
+stripped and its length went from 60.7 to 60.3 um, but the router laid
+``in_data[0]`` and ``in_data[1]`` beside it. In sign-off's SS SPEF its
+coupling rose from 5.1 to 10.2 fF (5.4 fF to ``in_data[1]``, 3.8 fF to
+``in_data[0]``). The stripping did not cause this miss, so narrower
+stripping alone does not prevent one. Only a new extraction of the result
+shows it.
+
+Fix
+~~~
+
+- Only the nets of new, resized or moved cells lose their wires. The
+  neighbours' nets are no longer stripped.
+- A DRT-1231 stop strips the net of that pin alone, where it stripped the
+  nets of every cell within 2 um of it.
+- A route that ends with violations runs again after the nets named in the
+  router's report have lost their wires, power and ground excepted. The
+  clock nets of the 6 markers above are routed again in this way. After
+  ``ECO_ROUTE_RETRIES`` (2) new routes, or with no net to strip, the stage
+  fails, keeping ``eco_failed.odb``.
+- The stage runs in rounds. Each round has sign-off extract the database of
+  the round before (``eco_signoff/roundN``), in a run of its parasitics
+  check alone, and reads that SPEF. With nothing over, the round writes the
+  database unchanged as 5_5_eco.odb. Otherwise it mends the pins and routes
+  the touched nets, and writes ``5_5_eco_roundN.odb`` for the next round. If
+  pins are still over in the round after the last of ``ECO_ROUNDS`` (3)
+  repairs, the stage fails.
+- Each round writes ``eco_roundN_drv.txt`` (pins over), ``_repairs.txt``,
+  ``_stripped.txt`` (each stripped net with its reason: the changed cell, the
+  DRT-1231 pin or the router violation, and the retry),
+  ``_drc.rpt`` and ``_summary.txt``. The stamp includes both new settings.
+
+Checks of the stage's own verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These ran on the scratch folder at 1 thread each, before the route below.
+
+- Pins still over after the last repair: round 2 of a stage limited to one
+  repair, on 5_4_route.odb and its SPEF, printed ``CHECK FAILED eco: 2 pins
+  over their limits after 1 rounds of repair`` and exited 1 in 38 s.
+- The route's verdicts were run on a copy of the script in which
+  ``detailed_route`` was replaced by a stand-in. Its first call printed the
+  demonstration's DRT-1231 line and failed, its second wrote the
+  demonstration's report of 14 violations, and its third wrote an empty one.
+  With 2 retries the stage stripped ``net4106`` (the scan enable of that
+  pin), then the 9 nets named in the report (the two clock nets and seven
+  port nets), and wrote its round database. With 1 retry it printed
+  ``CHECK FAILED eco: route ended with 14 router violations after 1
+  retries`` and wrote eco_failed.odb. With none it failed on the DRT-1231
+  stop. The real router was not run in these checks.
+- A router report that is missing, or that names a net which the database
+  does not hold, stops the stage with an error. An empty report counts 0.
+- Nothing over: the make rule run with release run 3's own views (15 fF
+  budgets), 3 threads and sign-off at ``-j 3``, took 1 min 26 s (extraction
+  53 s, stage 33 s), and its 5_5_eco.odb is byte for byte 5_4_route.odb.
