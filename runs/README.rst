@@ -34,6 +34,7 @@ pawnee_npe route 5, run 3    f09ade5  GDS, sign-off +29.9    0.0      +7.9    0 
 npe_partition cts 2          c762f9b  global route  +25.3    0.0      +17.5   0        n/a   3,253.3
 npe_partition route 7        21c29ed  GDS, sign-off +10.8    0.0      +12.1   0        0     3,329.9
 pawnee_npe ECO 1             255fc25  ECO, scratch  +34.8    0.0      +7.3    n/a      14    n/a
+pawnee_npe ECO 2             ff0bfe3  ECO, scratch  n/a      n/a      n/a     n/a      n/a   n/a
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -110,6 +111,13 @@ Notes on the rows:
   failed on a third output that the reroute had lengthened, while routing
   and the rest of timing passed ("pawnee_npe ECO stage on a database with
   work", section "Repair on sign-off's parasitics").
+- pawnee_npe ECO 2 is the ECO stage in rounds on the same scratch folder,
+  stripping only the nets of its two buffers (4 nets, then the net of a
+  DRT-1231 pin). Its route's first pass ended with 6,091 violations, as a
+  route of the whole top does (6,098 in release run 3), so the detailed
+  router lays the whole top again. The route had not ended when the record
+  was written, so the row has no figures ("pawnee_npe ECO stage on a
+  database with work", section "Rounds and a converging route").
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,

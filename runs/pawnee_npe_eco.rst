@@ -429,3 +429,82 @@ These ran on the scratch folder at 1 thread each, before the route below.
 - Nothing over: the make rule run with release run 3's own views (15 fF
   budgets), 3 threads and sign-off at ``-j 3``, took 1 min 26 s (extraction
   53 s, stage 33 s), and its 5_5_eco.odb is byte for byte 5_4_route.odb.
+
+Run on the scratch folder
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage was run again at ff0bfe3 on the same scratch folder, once the
+release run's top-level route had ended, with 6 threads and sign-off at
+``-j 6``::
+
+    make -o build/pawnee_npe/5_4_route.odb eco-pawnee_npe THREADS=6 SIGNOFF_JOBS=6
+
+It started at 16:33 UTC. Round 1's extraction took 34 s and found the same
+two pins over, which got the same two buffers, and legalization moved only
+them. The stage stripped 4 nets, the two nets of each buffer. The first
+route stopped with DRT-1231 1 min 38 s into its first pass, on the same
+scan-enable pin as in the demonstration, although only these 4 nets had
+lost their wires. The retry stripped that pin's net (``net4106``, 55 pins)
+and routed again::
+
+    eco: 2 cells new, resized or moved, 4 nets to route again
+    [ERROR DRT-1231] Pin u_spine.gen_bus\[0\].u_cmd_second.skid_data\[9\]_reg/SE does not have access point
+    eco: DRT-1231 u_spine.gen_bus\[0\].u_cmd_second.skid_data\[9\]_reg/SE, retry 1, 1 nets routed again
+    [INFO DRT-0199]   Number of violations = 6091.
+    [INFO DRT-0267] cpu time = 01:33:28, elapsed time = 00:16:16, memory = 11425.67 (MB), peak = 12753.13 (MB)
+
+With 5 nets stripped, the first pass ended with 6,091 violations, where the
+demonstration's, with 296, ended with 6,099. Both match the first pass of a
+route of the whole top from its global route, and the counts by type and
+layer are alike too:
+
+==================================== ============= ============================
+route                                nets stripped first pass, violations
+==================================== ============= ============================
+release run 3, 5_4_route             (all)         6,098
+release run 4, 5_4_route             (all)         6,109
+demonstration, stage at 255fc25      296           6,099
+this run, stage at ff0bfe3           5             6,091
+==================================== ============= ============================
+
+These figures, and the 6,372 nets that the demonstration's router changed
+without being given them, point to a detailed route that lays the whole top
+again rather than the stripped nets alone. Every net of 5_4_route.odb that
+has a wire is marked ROUTED in the database. Why the router does not start
+from those wires was not found. Narrower stripping therefore does not
+shorten the route, and its end state depends on the whole top, not only on
+the ECO's nets.
+
+At the time of writing (17:04 UTC, second pass of the second route) the
+route had not ended, so
+round 2's extraction, the stage's verdict and sign-off's ``electrical``,
+``routing`` and ``timing`` checks on its result have not run. They follow
+in the same run (``signoff run signoff/pawnee_npe.toml --only
+electrical,routing,timing -D odb=build/pawnee_npe/5_5_eco.odb --out
+build/signoff_eco2 -j 6``, if the stage writes 5_5_eco.odb), and their
+figures are not in this record.
+
+Open points
+~~~~~~~~~~~
+
+- The detailed router lays the whole top again on every ECO route, as the
+  first-pass counts above show. Until that is understood, each route of the
+  stage and each of its retries costs about as much as the top's own route
+  (66 min at 12 threads in release run 3), and may move any net. Finding
+  why the router does not take the ROUTED wires as its starting point is
+  the next step, for example on a small block with one buffer added.
+- The DRT-1231 stop on bus 0's ``skid_data[9]_reg/SE`` comes with 4 nets
+  stripped as with 296, so it is the router's reading of the database and
+  not the ECO. Whether routing ``net4106`` again clears it was not yet seen
+  at the time of writing.
+- The 6 clock-stub markers of the demonstration come from the router's
+  double spacing on wires that sign-off's routing check passes. If they
+  return at the end of a route, the stage strips those clock nets and
+  routes them again. Whether that clears them was not checked.
+- The repair report gives each buffer the name passed to
+  ``insert_buffer`` (``eco_buffer_0``), while the tool adds a number to it
+  (``eco_buffer_07968``), so the report and the database name the buffer
+  differently.
+- The make rule's rounds after the first were not run: the stand-in checks
+  ran the script's verdicts in one session, and the no-op run ended in
+  round 1.
