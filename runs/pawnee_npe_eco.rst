@@ -475,11 +475,12 @@ from those wires was not found. Narrower stripping therefore does not
 shorten the route, and its end state depends on the whole top, not only on
 the ECO's nets.
 
-At the time of writing (17:04 UTC, second pass of the second route) the
-route had not ended, so
-round 2's extraction, the stage's verdict and sign-off's ``electrical``,
-``routing`` and ``timing`` checks on its result have not run. They follow
-in the same run (``signoff run signoff/pawnee_npe.toml --only
+The next two passes ended at 1,582 and 1,421 violations (18 and 8 min),
+against the demonstration's 1,590 and 1,429. At the time of writing (17:25
+UTC, in the fourth pass, 52 min after the start) the route had not ended,
+so round 2's extraction, the stage's verdict and sign-off's
+``electrical``, ``routing`` and ``timing`` checks on its result have not
+run. They follow in the same run (``signoff run signoff/pawnee_npe.toml --only
 electrical,routing,timing -D odb=build/pawnee_npe/5_5_eco.odb --out
 build/signoff_eco2 -j 6``, if the stage writes 5_5_eco.odb), and their
 figures are not in this record.
