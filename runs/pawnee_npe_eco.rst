@@ -334,3 +334,178 @@ Open points
 - The stage lists pins with the flow's SDC, in which ``scan_en`` is free. A
   slew miss that only shift or functional mode's case analysis removes
   would be repaired although sign-off would pass it.
+
+Rounds and a converging route
+-----------------------------
+
+The demonstration left two faults: the route ended with 14 router
+violations, and a partition output that the stage had not touched came out
+over its budget. We read the router's report and compared 5_4_route.odb with
+the demonstration's eco_failed.odb net by net, segment by segment and via by
+via.
+
+Cause
+~~~~~
+
+The stage handed the router 296 nets. Four were the nets of the two
+buffers, 71 were the nets of the cells within 2 um of them, and 221 were the
+nets of the cells within 2 um of the scan-enable pin where the first route
+stopped with DRT-1231 (``skid_data[9]_reg/SE`` of bus 0's ``u_cmd_second``
+at (230.2, 154.2) um). That pin is 25 um from the nearer buffer, so the stop
+was on wiring that the stage had not touched.
+
+The 71 neighbour nets include the port nets on partition 0's north edge
+(``ev_data[*]``, ``spk_ready``). They run from a row of port buffers into
+the partition's pins, between VSS via stacks from M7 at x 83.3 and 88.7 um.
+The 8 violations beside the ``ev_ready`` buffer are two M3 shorts of these
+nets with the via stack at 83.3 um, and shorts and end-of-line keep-outs
+between pairs of them on M2 and M4, seven nets in all. The release route had
+laid the same nets there without a violation.
+
+The other 6 violations are on wiring that neither route changed.
+``clk_core_west4447`` and ``clk_core_trunk_west4441`` have the same segments
+and vias at all 6 markers in both databases. Each marker is a clock pin's
+stub on M1 or M2, drawn at the default width, 0.027 um from a VDD rail or
+the register's own M1. That is over the LEF's 0.018 um spacing and under the
+0.036 um of the tree's rule (CTS_NDR_0), which the router applies to the
+stub when it reads it back. Sign-off's routing check holds these nets to the
+LEF's spacing and found none of them.
+
+The router did not keep to the nets that it was given. Of the 12,971 signal
+and clock nets, 6,572 have other wires in the result, and 6,372 of these
+were never stripped (267 of them clock nets). ``spk_neuron[2]`` of
+partition 6 is one of them. Its net, bus 6's ``in_data[2]``, was not
+stripped and its length went from 60.7 to 60.3 um, but the router laid
+``in_data[0]`` and ``in_data[1]`` beside it. In sign-off's SS SPEF its
+coupling rose from 5.1 to 10.2 fF (5.4 fF to ``in_data[1]``, 3.8 fF to
+``in_data[0]``). The stripping did not cause this miss, so narrower
+stripping alone does not prevent one. Only a new extraction of the result
+shows it.
+
+Fix
+~~~
+
+- Only the nets of new, resized or moved cells lose their wires. The
+  neighbours' nets are no longer stripped.
+- A DRT-1231 stop strips the net of that pin alone, where it stripped the
+  nets of every cell within 2 um of it.
+- A route that ends with violations runs again after the nets named in the
+  router's report have lost their wires, power and ground excepted. The
+  clock nets of the 6 markers above are routed again in this way. After
+  ``ECO_ROUTE_RETRIES`` (2) new routes, or with no net to strip, the stage
+  fails, keeping ``eco_failed.odb``.
+- The stage runs in rounds. Each round has sign-off extract the database of
+  the round before (``eco_signoff/roundN``), in a run of its parasitics
+  check alone, and reads that SPEF. With nothing over, the round writes the
+  database unchanged as 5_5_eco.odb. Otherwise it mends the pins and routes
+  the touched nets, and writes ``5_5_eco_roundN.odb`` for the next round. If
+  pins are still over in the round after the last of ``ECO_ROUNDS`` (3)
+  repairs, the stage fails.
+- Each round writes ``eco_roundN_drv.txt`` (pins over), ``_repairs.txt``,
+  ``_stripped.txt`` (each stripped net with its reason: the changed cell, the
+  DRT-1231 pin or the router violation, and the retry),
+  ``_drc.rpt`` and ``_summary.txt``. The stamp includes both new settings.
+
+Checks of the stage's own verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These ran on the scratch folder at 1 thread each, before the route below.
+
+- Pins still over after the last repair: round 2 of a stage limited to one
+  repair, on 5_4_route.odb and its SPEF, printed ``CHECK FAILED eco: 2 pins
+  over their limits after 1 rounds of repair`` and exited 1 in 38 s.
+- The route's verdicts were run on a copy of the script in which
+  ``detailed_route`` was replaced by a stand-in. Its first call printed the
+  demonstration's DRT-1231 line and failed, its second wrote the
+  demonstration's report of 14 violations, and its third wrote an empty one.
+  With 2 retries the stage stripped ``net4106`` (the scan enable of that
+  pin), then the 9 nets named in the report (the two clock nets and seven
+  port nets), and wrote its round database. With 1 retry it printed
+  ``CHECK FAILED eco: route ended with 14 router violations after 1
+  retries`` and wrote eco_failed.odb. With none it failed on the DRT-1231
+  stop. The real router was not run in these checks.
+- A router report that is missing, or that names a net which the database
+  does not hold, stops the stage with an error. An empty report counts 0.
+- Nothing over: the make rule run with release run 3's own views (15 fF
+  budgets), 3 threads and sign-off at ``-j 3``, took 1 min 26 s (extraction
+  53 s, stage 33 s), and its 5_5_eco.odb is byte for byte 5_4_route.odb.
+
+Run on the scratch folder
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage was run again at ff0bfe3 on the same scratch folder, once the
+release run's top-level route had ended, with 6 threads and sign-off at
+``-j 6``::
+
+    make -o build/pawnee_npe/5_4_route.odb eco-pawnee_npe THREADS=6 SIGNOFF_JOBS=6
+
+It started at 16:33 UTC. Round 1's extraction took 34 s and found the same
+two pins over, which got the same two buffers, and legalization moved only
+them. The stage stripped 4 nets, the two nets of each buffer. The first
+route stopped with DRT-1231 1 min 38 s into its first pass, on the same
+scan-enable pin as in the demonstration, although only these 4 nets had
+lost their wires. The retry stripped that pin's net (``net4106``, 55 pins)
+and routed again::
+
+    eco: 2 cells new, resized or moved, 4 nets to route again
+    [ERROR DRT-1231] Pin u_spine.gen_bus\[0\].u_cmd_second.skid_data\[9\]_reg/SE does not have access point
+    eco: DRT-1231 u_spine.gen_bus\[0\].u_cmd_second.skid_data\[9\]_reg/SE, retry 1, 1 nets routed again
+    [INFO DRT-0199]   Number of violations = 6091.
+    [INFO DRT-0267] cpu time = 01:33:28, elapsed time = 00:16:16, memory = 11425.67 (MB), peak = 12753.13 (MB)
+
+With 5 nets stripped, the first pass ended with 6,091 violations, where the
+demonstration's, with 296, ended with 6,099. Both match the first pass of a
+route of the whole top from its global route, and the counts by type and
+layer are alike too:
+
+==================================== ============= ============================
+route                                nets stripped first pass, violations
+==================================== ============= ============================
+release run 3, 5_4_route             (all)         6,098
+release run 4, 5_4_route             (all)         6,109
+demonstration, stage at 255fc25      296           6,099
+this run, stage at ff0bfe3           5             6,091
+==================================== ============= ============================
+
+These figures, and the 6,372 nets that the demonstration's router changed
+without being given them, point to a detailed route that lays the whole top
+again rather than the stripped nets alone. Every net of 5_4_route.odb that
+has a wire is marked ROUTED in the database. Why the router does not start
+from those wires was not found. Narrower stripping therefore does not
+shorten the route, and its end state depends on the whole top, not only on
+the ECO's nets.
+
+The next two passes ended at 1,582 and 1,421 violations (18 and 8 min),
+against the demonstration's 1,590 and 1,429. At the time of writing (17:25
+UTC, in the fourth pass, 52 min after the start) the route had not ended,
+so round 2's extraction, the stage's verdict and sign-off's
+``electrical``, ``routing`` and ``timing`` checks on its result have not
+run. They follow in the same run (``signoff run signoff/pawnee_npe.toml --only
+electrical,routing,timing -D odb=build/pawnee_npe/5_5_eco.odb --out
+build/signoff_eco2 -j 6``, if the stage writes 5_5_eco.odb), and their
+figures are not in this record.
+
+Open points
+~~~~~~~~~~~
+
+- The detailed router lays the whole top again on every ECO route, as the
+  first-pass counts above show. Until that is understood, each route of the
+  stage and each of its retries costs about as much as the top's own route
+  (66 min at 12 threads in release run 3), and may move any net. Finding
+  why the router does not take the ROUTED wires as its starting point is
+  the next step, for example on a small block with one buffer added.
+- The DRT-1231 stop on bus 0's ``skid_data[9]_reg/SE`` comes with 4 nets
+  stripped as with 296, so it is the router's reading of the database and
+  not the ECO. Whether routing ``net4106`` again clears it was not yet seen
+  at the time of writing.
+- The 6 clock-stub markers of the demonstration come from the router's
+  double spacing on wires that sign-off's routing check passes. If they
+  return at the end of a route, the stage strips those clock nets and
+  routes them again. Whether that clears them was not checked.
+- The repair report gives each buffer the name passed to
+  ``insert_buffer`` (``eco_buffer_0``), while the tool adds a number to it
+  (``eco_buffer_07968``), so the report and the database name the buffer
+  differently.
+- The make rule's rounds after the first were not run: the stand-in checks
+  ran the script's verdicts in one session, and the no-op run ended in
+  round 1.
