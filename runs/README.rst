@@ -115,8 +115,8 @@ Notes on the rows:
   stripping only the nets of its two buffers (4 nets, then the net of a
   DRT-1231 pin). Its route's first pass ended with 6,091 violations, as a
   route of the whole top does (6,098 in release run 3), so the detailed
-  router lays the whole top again. The route had not ended when the record
-  was written, so the row has no figures ("pawnee_npe ECO stage on a
+  router lays the whole top again. The run was stopped in its fourth pass,
+  so the row has no figures ("pawnee_npe ECO stage on a
   database with work", section "Rounds and a converging route").
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed

@@ -476,14 +476,11 @@ shorten the route, and its end state depends on the whole top, not only on
 the ECO's nets.
 
 The next two passes ended at 1,582 and 1,421 violations (18 and 8 min),
-against the demonstration's 1,590 and 1,429. At the time of writing (17:25
-UTC, in the fourth pass, 52 min after the start) the route had not ended,
-so round 2's extraction, the stage's verdict and sign-off's
-``electrical``, ``routing`` and ``timing`` checks on its result have not
-run. They follow in the same run (``signoff run signoff/pawnee_npe.toml --only
-electrical,routing,timing -D odb=build/pawnee_npe/5_5_eco.odb --out
-build/signoff_eco2 -j 6``, if the stage writes 5_5_eco.odb), and their
-figures are not in this record.
+against the demonstration's 1,590 and 1,429. The run was stopped at 17:27
+UTC, in the fourth pass, 54 min after the start, to leave the machine to the
+release run's last checks. Round 2's extraction, the stage's verdict and
+sign-off's ``electrical``, ``routing`` and ``timing`` checks on its result
+did not run.
 
 Open points
 ~~~~~~~~~~~
@@ -491,7 +488,7 @@ Open points
 - The detailed router lays the whole top again on every ECO route, as the
   first-pass counts above show. Until that is understood, each route of the
   stage and each of its retries costs about as much as the top's own route
-  (66 min at 12 threads in release run 3), and may move any net. Finding
+  (66 min at 8 threads in release run 3, 77 min at 12 in release run 4), and may move any net. Finding
   why the router does not take the ROUTED wires as its starting point is
   the next step, for example on a small block with one buffer added.
 - The DRT-1231 stop on bus 0's ``skid_data[9]_reg/SE`` comes with 4 nets
