@@ -493,8 +493,8 @@ Open points
   the next step, for example on a small block with one buffer added.
 - The DRT-1231 stop on bus 0's ``skid_data[9]_reg/SE`` comes with 4 nets
   stripped as with 296, so it is the router's reading of the database and
-  not the ECO. Whether routing ``net4106`` again clears it was not yet seen
-  at the time of writing.
+  not the ECO. Whether routing ``net4106`` again clears it was not seen,
+  since the run was stopped.
 - The 6 clock-stub markers of the demonstration come from the router's
   double spacing on wires that sign-off's routing check passes. If they
   return at the end of a route, the stage strips those clock nets and
