@@ -10,10 +10,9 @@ the neurons on ``clk_core`` (1.0 GHz). The chip places 64 engines.
 
 Port behaviour is given in the interface notes (pawnee-npe interface), and
 formats and budgets in the specification (pawnee-npe specification). The
-figures here come from release run 3, a clean ``make signoff`` at f09ade5
-from an empty build folder, which built npe_partition route 6 and
-pawnee_npe route 5 again, equal line for line to the databases of release
-runs 1 and 2.
+figures here come from release run 4, a clean ``make signoff`` at 0a861e3
+from an empty build folder, which built npe_partition route 7 and
+pawnee_npe route 6, both with their spare cells.
 
 Outline and pins
 ----------------
@@ -45,11 +44,11 @@ the centre of every pin is listed in `Pin positions`_.
 
 .. image:: generated/pawnee_npe_layout.png
    :width: 100%
-   :alt: pawnee_npe route 5, cell area and track use per 2.7 um tile
+   :alt: pawnee_npe route 6, cell area and track use per 2.7 um tile
 
-The picture shows pawnee_npe route 5 of release run 2. The upper panel
+The picture shows pawnee_npe route 6 of release run 4. The upper panel
 gives the standard-cell area of each tile, with the partitions as grey
-blocks. The lower panel gives the track use of each tile on its busiest
+blocks and the spare cells in green. The lower panel gives the track use of each tile on its busiest
 routing layer. The spine is densest where the event and spike buses meet
 it, over the two middle columns. The M7 wires from the north pins cross
 partitions 5 and 6, and the scan wires cross partition 0.
@@ -65,9 +64,10 @@ are M6 straps across the whole core, which the engine's M7 straps join.
 
 .. image:: generated/npe_partition_layout.png
    :width: 100%
-   :alt: npe_partition route 6, cell area and track use per 2.16 um tile
+   :alt: npe_partition route 7, cell area and track use per 2.16 um tile
 
-The picture shows npe_partition route 6 of release run 2. The state and
+The picture shows npe_partition route 7 of release run 4, with the spare
+cells in green. The state and
 table macros stand at the west and east edges, and the sixteen slot macros
 form two rows of facing pairs. Most of the logic sits between the state and
 table macros, under the pins. The busiest tracks run down the channel
@@ -147,12 +147,14 @@ and no driver, and its outputs into 15 fF. Its sign-off modes keep a BUFx4
 driver at the inputs. The setup and hold figures of a view are scalars taken
 at the 80 ps edge, so the view is right only while the limits hold.
 
-Both levels of release run 3 hold these limits. npe_partition route 6 was
-built and timed with them. pawnee_npe route 5 ends its flow with no slew or
-capacitance violator on its extracted database, and sign-off's electrical
-check passes in both modes at every corner, with no partition pin over its
-limit. The heaviest partition output is ``spk_neuron[3]`` of partition 6, at
-13.73 fF at SS and 13.89 fF at FF.
+Both levels of release run 4 hold these limits. npe_partition route 7 was
+built and timed with them. pawnee_npe route 6 ends its flow with no pin over
+its slew, capacitance or fanout limit on sign-off's extraction, and
+sign-off's electrical check passes in both modes at every corner, with no
+partition pin over its limit. The heaviest partition output is
+``spk_neuron[4]`` of partition 6, at 12.34 fF at SS and 12.5 fF at FF, and
+the slowest partition input edge is ``rst_n`` of partition 2, at 44.9 ps at
+SS.
 
 Clocks
 ------
@@ -161,18 +163,18 @@ Clocks
 clock       func      shift     setup        hold         engine arrival        partition arrival
                                 uncertainty  uncertainty  SS / TT / FF (ps)     SS / TT / FF (ps)
 =========== ========= ========= ============ ============ ===================== =====================
-clk_core    1.00 ns   10 ns     30 ps        10 ps        398.7 / 301.4 / 246.5 233.5 / 174.4 / 141.9
-clk_noc     1.25 ns   10 ns     25 ps        10 ps        209.1 / 156.8 / 128.3 n/a
+clk_core    1.00 ns   10 ns     30 ps        10 ps        403.8 / 305.6 / 250.3 234.3 / 175.0 / 142.4
+clk_noc     1.25 ns   10 ns     25 ps        10 ps        199.3 / 148.6 / 121.3 n/a
 =========== ========= ========= ============ ============ ===================== =====================
 
 The arrivals are the mean clock arrival at the registers from the clock pin,
-as sign-off reported them for pawnee_npe route 5 and npe_partition route 6 in
-release run 3. They are the same in both modes. The engine's ``clk_core``
+as sign-off reported them for pawnee_npe route 6 and npe_partition route 7 in
+release run 4. They are the same in both modes. The engine's ``clk_core``
 arrival includes the partitions' own trees. Sign-off gives the skew and the
 clock-pin slew for one corner each. The skew is read at SS, as the spread of
-the ``clk_core`` register arrivals, and is 40.8 ps in the engine and 48.8 ps
-in the partition. The worst clock-pin slew is read at TT, and is 39.1 ps in
-the engine and 53.9 ps in the partition.
+the ``clk_core`` register arrivals, and is 23.0 ps in the engine and 50.4 ps
+in the partition. The worst clock-pin slew is read at TT, and is 41.7 ps in
+the engine and 55.3 ps in the partition.
 
 The two clocks are asynchronous and need no balancing against each other.
 Every path between them ends on a two-stage synchronizer or on a FIFO word
@@ -241,7 +243,7 @@ chain clock    flops  inverting path
 ===== ======== ====== ========= ========================================
 
 The counts are those of the scan-shift bench on the final netlists of
-pawnee_npe route 5 and npe_partition route 6 in release run 3, in which
+pawnee_npe route 6 and npe_partition route 7 in release run 4, in which
 every bit arrived after its chain's length. Within a partition, chain 0
 inverts and chains 1 to 3 do not.
 
@@ -323,14 +325,14 @@ VSS   97    26.14, every 43.2 um, 15 columns  37.5 to 287.5 every 50 um in
 
 Power is taken at TT on the sign-off workload, 64.5 us of the bench on the
 final netlist, and the static drop at that power. Every figure is from
-release run 3:
+release run 4:
 
 ============= ================= ========= ================ ================ =====
 level         run               power     VDD drop         VSS drop         limit
 ============= ================= ========= ================ ================ =====
-npe_partition route 6           31.5 mW   0.44% (3.09 mV)  0.42% (2.96 mV)  1%
-pawnee_npe    route 5           254.6 mW  1.11% (7.74 mV)  1.04% (7.31 mV)  2%
-both levels   sum of the above            1.55%            1.47%            3%
+npe_partition route 7           31.5 mW   0.44% (3.07 mV)  0.42% (2.93 mV)  1%
+pawnee_npe    route 6           254.6 mW  1.11% (7.74 mV)  1.04% (7.31 mV)  2%
+both levels   sum of the above            1.54%            1.46%            3%
 ============= ================= ========= ================ ================ =====
 
 The engine's figure counts each partition at its own 31.5 mW, so 252.3 mW is
@@ -392,17 +394,18 @@ Open items
 One item stands in the project's pending list, and the flat timing has left
 it:
 
-- **RC correlation.** In npe_partition route 6, 596 of the 1,000 worst setup
-  endpoints (59.6%) of the functional mode lie within 15 ps of their
+- **RC correlation.** In npe_partition route 7, 508 of the 1,000 worst setup
+  endpoints (50.8%) of the functional mode lie within 15 ps of their
   extracted slack at global route, against the 90% required. The slot macros'
   short input nets read pessimistic in the estimate. The best of four
   attempts at the estimate, which takes the nets under 5 um from their
-  Steiner tree, put 769 of route 4's endpoints within 15 ps. Sign-off
+  Steiner tree, put 769 of route 4's endpoints and 751 of route 7's within
+  15 ps. Sign-off
   times the extracted database, so this concerns the flow's own estimates
   only.
 - **Flat timing, closed.** The project's timing of both levels together
-  (``make signoff-flat-timing``) passes in all six sessions of both release
-  runs, where pawnee_npe route 3 with npe_partition route 4 missed setup by
+  (``make signoff-flat-timing``) passes in all six sessions of every release
+  run, where pawnee_npe route 3 with npe_partition route 4 missed setup by
   34.3 ps at SS. The partition pin budgets above closed it. The worst paths
   in func mode lie inside the partitions:
 
@@ -412,6 +415,7 @@ it:
   release run 1 route 4    route 6       +23.2 ps      +5.7 ps
   release run 2 route 5    route 6       +23.2 ps      +5.7 ps
   release run 3 route 5    route 6       +23.2 ps      +5.7 ps
+  release run 4 route 6    route 7       +12.9 ps      +12.1 ps
   ============= ========== ============= ============= ============
 
 Pin positions

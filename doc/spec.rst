@@ -721,10 +721,10 @@ TIELOx1    5     tie the spares' inputs, eight at most each
 TIEHIx1    1     a high level for the change
 ========== ===== ===========================================
 
-The partition has twelve clusters (288 cells, 1.1% of its cells): eight in a
-four-by-two grid over the datapath between the state and table macros, above
-the north slot row, and four along the accumulate channel between the slot
-rows. Any cell of the datapath is then within about 18 um of a cluster. The
+The partition has twelve clusters (288 cells, 1.1% of its cells, 33.2 um2):
+eight in a four-by-two grid over the datapath between the state and table
+macros, above the north slot row, and four along the accumulate channel
+between the slot rows. Any cell of the datapath is then within about 18 um of a cluster. The
 top has ten clusters (240 cells) along the middle of the spine, 65 um apart.
 
 The spares are created after global placement, so that the logic keeps its
