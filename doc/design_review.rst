@@ -172,7 +172,8 @@ column names the run or check that covers each fix.
      - low
      - The script, its record and the weakness are gone. The documents cite
        the routing check of the sign-off command.
-     - Sign-off ``routing`` in the release 1.2 run (runs/release_2.rst).
+     - Sign-off ``routing`` in release run 4, 0 violations and 0 shorts on both
+       levels (runs/release_2.rst).
    * - L2
      - Neither level has a spare cell, so any change after hand-off reopens
        the base layers.
@@ -181,8 +182,9 @@ column names the run or check that covers each fix.
        and along the top's spine, created after global placement with tied
        inputs, logic and ties ``dont_touch`` and flops free (specification,
        "Spare cells"). The integration notes list them.
-     - The release 1.2 run with the spares in, and the generated spare
-       tables.
+     - Release run 4, with the spares in: SIGNOFF PASS on the partition, and
+       on the top every check but the record of its setup slack; the
+       generated spare tables.
    * - L3
      - The ECO stage plans its repair on the estimate, so a pin over its limit
        only on the extraction stays over (``spk_neuron[5]`` of partition 7 at
@@ -192,7 +194,9 @@ column names the run or check that covers each fix.
        database at each corner and mends every pin over its slew,
        capacitance or fanout limit on them.
      - The top's ECO record (runs/pawnee_npe_eco.rst), on a database with
-       one budget tightened.
+       one budget tightened: both pins mended, but the route stopped at 14
+       router violations and left a third pin over. The stage in rounds
+       that followed has no verdict yet.
    * - L4
      - The partition's hold margin is stated and not checked. The tree and
        global-route checkpoints missed it, and the flow times its inputs
@@ -203,8 +207,9 @@ column names the run or check that covers each fix.
        checkpoints. The flow times hold from the BUFx4 driver, and the tree
        and global-route stages repeat their hold repair until the legal or
        freshly routed database keeps the margin.
-     - ``make margins-npe_partition`` in the release 1.2 run, and its run on
-       a bad input (runs/npe_partition_margins.rst).
+     - ``make margins-npe_partition`` in release run 4 (+20.0 ps at both
+       checkpoints), its runs on bad inputs, and sign-off's +12.1 ps of hold
+       at FF (runs/npe_partition_margins.rst).
    * - L5
      - The partition's worst setup path loses about 150 ps to a launch behind
        a clock gate (258 ps) against a capture on the register tree (197 ps),
@@ -229,5 +234,5 @@ column names the run or check that covers each fix.
      - The one limit is kept, with its reason (specification, "Partition pin
        budgets"). Paths inside the build folder are relative. Two more seeds
        were drawn on each level.
-     - The release 1.2 run's stamps, and the mutant record
+     - Release run 4's technology set-up, and the mutant record
        (runs/bench_mutants.rst).
