@@ -33,6 +33,8 @@ npe_partition route 6, run 3 f09ade5  GDS, sign-off +21.1    0.0      +0.5    0 
 pawnee_npe route 5, run 3    f09ade5  GDS, sign-off +29.9    0.0      +7.9    0        0     2,031.0
 npe_partition cts 2          c762f9b  global route  +25.3    0.0      +17.5   0        n/a   3,253.3
 npe_partition route 7        21c29ed  GDS, sign-off +10.8    0.0      +12.1   0        0     3,329.9
+npe_partition route 7, run 4 0a861e3  GDS, sign-off +10.8    0.0      +12.1   0        0     3,329.9
+pawnee_npe route 6, run 4    0a861e3  GDS, sign-off +100.3   0.0      +12.8   0        0     2,069.7
 pawnee_npe ECO 1             255fc25  ECO, scratch  +34.8    0.0      +7.3    n/a      14    n/a
 pawnee_npe ECO 2             ff0bfe3  ECO, scratch  n/a      n/a      n/a     n/a      n/a   n/a
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
@@ -118,6 +120,13 @@ Notes on the rows:
   router lays the whole top again. The run was stopped in its fourth pass,
   so the row has no figures ("pawnee_npe ECO stage on a
   database with work", section "Rounds and a converging route").
+- The rows marked run 4 are release run 4, a clean ``make signoff`` from an
+  empty build folder at 0a861e3 in 3 h 23 min at 12 threads, with the spare
+  cells in both levels. It built route 7 again byte for byte, and the top's
+  route 6. The partition gave SIGNOFF PASS; the top failed only its record
+  check, on a setup slack 70 ps better than recorded, and the record was
+  renewed at 8331445. Every own check and stage margin passed
+  (release_2.rst).
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,

@@ -10,60 +10,85 @@ configuration to the partitions along a central spine, and merges their
 spikes into a 32-bit stream back to the network. It is built on ASAP7 at
 1.0 GHz with the project's own Yosys and OpenROAD flow.
 
-<img src="doc/generated/pawnee_npe_layout.png" width="640" alt="pawnee_npe route 5: the eight partitions, the spine's cell area and its track use">
+<img src="doc/generated/pawnee_npe_layout.png" width="640" alt="pawnee_npe route 6: the eight partitions, the spine's cell area with its spare cells, and its track use">
 
-Release 1.1
------------
+Release 1.2 candidate
+---------------------
 
-Release 1.1 is declared at f09ade5. Its `make signoff` run, from a fresh
-clone with no build folder at 8 threads (release run 3, runs/release_1.rst),
-took 2 h 57 min and gave the figures below. Both levels pass the sign-off
-command, and every check of the project's own passes: scan shift through
-every chain, the four-state and power-up run, SLVT share, utilization, flat
-timing of both levels at every corner and mode, the IR sum and the clock
-tree. Every stage margin of the partition was met at its checkpoint.
+Release 1.1 (f09ade5) is the declared release. Release 1.2 is not declared
+yet. Its `make signoff` run, from a fresh clone of 0a861e3 with no build
+folder at 12 threads (release run 4, runs/release_2.rst), took 3 h 23 min and
+ended with `make signoff: FAIL, 1 of 15 steps failed`. The partition gave
+SIGNOFF PASS with its spare cells in, and every check of the project's own
+passed: scan shift through every chain, the four-state and power-up run, SLVT
+share, utilization, flat timing of both levels at every corner and mode, the
+IR sum and the clock tree. Every stage margin of the partition, setup and
+hold, was met at its checkpoint. The top failed the sign-off command on one
+item, its record check: its setup slack rose from the recorded +29.9 ps to
++100.3 ps, beyond the 20 ps that the check allows. Its other 28 checks
+passed.
 
-One flow requirement is open. The partition's RC correlation puts 596 of
+The record was renewed from that run's build at 8331445. On the same build,
+`signoff run --release` gives SIGNOFF PASS on both levels with the lock
+compared (29 checks on the partition at 0a861e3, 30 on the top at 8331445). A clean `make signoff` at a
+commit with the renewed record is still to be run, and release 1.2 will be
+declared on that run.
+
+One flow requirement is open. The partition's RC correlation puts 508 of
 the 1,000 worst endpoints within 15 ps of their global-route estimate,
 against 900, after four attempts; the fourth, measured without a rebuild,
-puts 752 there. It stands in `signoff/pending`, and `make signoff` reports
-it as open. The sign-off command does not judge this flow requirement, so
-`signoff run --release` gives SIGNOFF PASS on both levels, with the lock
-compared on release run 3 (29 checks on the partition, 30 on the top). Sign-off times the extracted layout, so the open
-item concerns the flow's own estimates only.
+puts 751 there. It stands in `signoff/pending`, and `make signoff` reports
+it as open. Sign-off times the extracted layout, so the open item concerns
+the flow's own estimates only.
 
-Release 1.0, declared at 8a80175, rested on release run 2, whose build
-folder was seeded from release run 1. Release run 3 rebuilt the same two
-databases from nothing (npe_partition route 6 and pawnee_npe route 5, equal
-line for line). Besides documents and the figures that the sign-off
-command's record check holds (runs/signoff.csv, from release run 2), release
-1.1 changes only the partition's sign-off load entry, which now holds the
-constraints to the 15 fF output load budget.
+The candidate changes these since release 1.1:
+
+- Spare cells in both levels for a metal-only change: 288 in twelve clusters
+  over the partition's datapath and accumulate channel, 240 in ten along the
+  top's spine (specification, "Spare cells"; integration notes, "Spare
+  cells").
+- The partition's hold is timed from the BUFx4 input driver that sign-off
+  uses, hold repair repeats until the tree and global-route checkpoints keep
+  the 20 ps margin, and the stage margins check hold. The partition's hold at
+  FF rose from +0.5 to +12.1 ps.
+- The top's ECO stage repairs what the sign-off command's own extraction of
+  the routed top shows over (runs/pawnee_npe_eco.rst).
+- Paths inside the build folder are relative, so a copied build folder
+  reads its own files.
+- Four bench tests from two more mutant draws on each level
+  (runs/bench_mutants.rst).
+- The count of the router's own DRC markers is gone. The sign-off command's
+  routing check passes on both levels with 0 rule violations and 0 shorts.
+
+Release 1.1 is declared at f09ade5 and rests on release run 3
+(runs/release_1.rst), a clean `make signoff` that gave SIGNOFF PASS on both
+levels.
 
 RTL freeze is declared at d60472b: the RTL has not changed since.
 
 Targets and results
 -------------------
 
-All figures are from release run 3 (npe_partition route 6, pawnee_npe route
-5) unless the run column names another.
+All figures are from release run 4 (npe_partition route 7, pawnee_npe route
+6) unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz | partition: setup +21.1 ps at SS, hold +0.5 ps at FF; top: setup +29.9 ps at SS, hold +7.9 ps at FF; flat across both levels: setup +23.2 ps at SS, hold +5.7 ps at FF, six corner and mode sessions pass | sign-off command, scripts/flat_timing.tcl |
+| core clock, SS 0.63 V 100 C | 1.0 GHz | partition: setup +10.8 ps at SS, hold +12.1 ps at FF; top: setup +100.3 ps at SS, hold +12.8 ps at FF; flat across both levels: setup +12.9 ps at SS, hold +12.1 ps at FF, six corner and mode sessions pass | sign-off command, scripts/flat_timing.tcl |
 | NoC clock | 800 MHz | met in the top's sign-off timing | sign-off command |
 | tick to done | 550 core cycles | 548 | bench workload |
 | one partition's event rate | 2.01 core cycles an event | 1.987 | bench workload |
 | event lead over a tick | 14 core cycles | 3 | bench workload |
-| partition utilization | 56% | 56.2% | scripts/utilization.tcl |
-| SLVT share | at most 32% a level | partition 12.2%, top 0.8% | scripts/vt_mix.tcl |
-| partition cells | about 27,000 | 21,514 synthesized, 26,258 routed | sign-off command |
-| top cells | about 14,000 | 7,504 synthesized, 12,773 routed | sign-off command |
-| static IR drop | 3% a rail (partition 1%, top 2%) | partition 0.44%, top 1.11%, sum 1.55% (VDD) | sign-off command, scripts/ir_total.py |
+| partition utilization | 56% | 56.3%, spare cells counted | scripts/utilization.tcl |
+| SLVT share | at most 32% a level | partition 12.0%, top 1.1% | scripts/vt_mix.tcl |
+| partition cells | about 27,000 | 21,514 synthesized, 26,588 routed, 288 of them spares | sign-off command |
+| top cells | about 14,000 | 7,504 synthesized, 13,121 routed, 240 of them spares | sign-off command |
+| static IR drop | 3% a rail (partition 1%, top 2%) | partition 0.44%, top 1.11%, sum 1.54% (VDD) | sign-off command, scripts/ir_total.py |
 | power at TT on the workload | none | partition 31.5 mW, engine 254.6 mW | sign-off command |
 | scan | full scan, chains by clock domain | 4 chains in the partition and 6 at the top shift clean on the final netlists | scripts/scan_shift.sh |
-| stage margins | met at each checkpoint, above the loss after it | placement 30 ps (+44.8), tree 30 ps (+37.2), global route 25 ps (+35.7) | make margins-npe_partition |
-| RC correlation | 15 ps for 90% of 1,000 endpoints | 59.6% (596 of 1,000); open | make correlate-npe_partition |
+| spare cells | a small change in metal only, on either level | partition 288 in 12 clusters, top 240 in 10, every one free | scripts/spare_table.tcl |
+| stage margins | met at each checkpoint, above the loss after it | setup: placement 30 ps (+44.8), tree 30 ps (+37.2), global route 25 ps (+35.7); hold: tree and global route 20 ps (+20.0, +20.0) | make margins-npe_partition |
+| RC correlation | 15 ps for 90% of 1,000 endpoints | 50.8% (508 of 1,000); open | make correlate-npe_partition |
 | outline | 56% utilization | partition 152.604 x 140.4 um (21,425.6 um2), die 651.132 x 325.62 um (212,021.6 um2) | sign-off goals |
 
 The SRAM macros have a single typical timing view, derated by 10%, so every
@@ -73,33 +98,35 @@ partition's views.
 Known weaknesses
 ----------------
 
-- The partition's RC correlation misses the requirement (596 of 1,000 within
-  15 ps). The estimate's pin-to-gcell stubs read the slot macros' short input
-  nets pessimistic. Estimating the nets under 5 um from their Steiner tree
-  reached 769 of 1,000 on route 4 and 752 on route 6
-  (`make correlate-short-npe_partition`), and the long nets' layer
+- The partition's RC correlation misses the requirement (508 of 1,000 within
+  15 ps on route 7). The estimate's pin-to-gcell stubs read the slot macros'
+  short input nets pessimistic. Estimating the nets under 5 um from their
+  Steiner tree reached 769 of 1,000 on route 4, 752 on route 6 and 751 on
+  route 7 (`make correlate-short-npe_partition`), and the long nets' layer
   capacitance is the next cause (runs/npe_partition_correlation.rst).
-- The build folder names the kit's files by absolute path
-  (`build/tech/tech.tcl`), so a copied build folder reads the original's
-  files and its stage stamps differ from a fresh build's.
-- Hold at FF is thin at the partition's ports: +0.5 ps on `rst_n`, timed from
-  the mean clock arrival with no outside delay. The flat timing, with the
-  spine's real launch, reads +5.7 ps. The partition's hold margin of 20 ps
-  was not met at its tree (+17.8 ps) and global-route (+13.0 ps) checkpoints.
+- The partition's worst setup path, +10.8 ps at SS, runs from a register
+  behind a clock gate to one on the register tree, whose trees meet only in
+  their mean arrival, through a hold cell that a short path from the same
+  launch needed. One trunk for both lost 10 ps of WNS elsewhere at the tree
+  and global route, so the flow keeps its tree
+  (runs/npe_partition_cts_2.rst).
 - The four-state check is optimistic wherever the RTL branches on an unknown.
   Its power-up part catches 13 of 15 registers taken out of their reset on
   scratch copies; `read_valid` and `above` are not caught, and some removed
   resets show only under one of the six fills (runs/xcheck.rst).
-- The partition's mutant draw is caught at 26 of 30 against an 85% bar, with
-  no margin, and the catches of the newest bench steps rest on one seed of the
-  corners run. The four survivors cannot be seen at any port
-  (runs/bench_mutants.rst).
-- The ECO stage (flow/eco.tcl) plans its repair on the estimate, so a pin
-  over its limit only on the extraction can stay over after its route. Shown
-  on route 3 with the pin budgets, it inserted 421 buffers, routed 1,243 nets
-  again to 0 router violations, and left 4 capacitance and 2 slew pins over,
-  and the router's repair passes moved 285 nets it had not stripped
-  (runs/pawnee_npe_eco.rst). It had no work in either release run.
+- The partition's default mutant draw is caught at 26 of 30 against an 85%
+  bar. Two more seeds on each level reached 30 and 29 of 30 on the partition
+  and 28 of 30 twice on the top with four new tests; the survivors left
+  change no port, or only the timing of `ev_ready` (runs/bench_mutants.rst).
+- The ECO stage repairs on the sign-off command's own extraction, but its
+  incremental detailed route lays the whole top again. On a scratch copy of
+  the top with the partition outputs held to 11.2 fF, it buffered the two
+  pins over, and its route stopped at 14 router violations after 64 passes
+  (97 min), with a third output pushed over by nets the router moved. The
+  stage now works in rounds and strips only the changed cells' nets; that
+  form was stopped in its first route, so it has no verdict
+  (runs/pawnee_npe_eco.rst). With nothing over, as in release run 4, it
+  writes the routed database unchanged.
 - The timing exceptions, each with its reason in the constraints:
   - `scan_en` is held by case analysis in both sign-off modes, low in func and
     high in shift. The engine's bench fails if `scan_en` rises in a
@@ -130,9 +157,9 @@ level. `make model` also needs the Debian package rumur.
 | `make correlate-npe_partition`, `make margins-npe_partition` | the RC correlation and stage margins of the routed partition |
 | `make correlate-short-npe_partition` | the RC correlation against the global-route estimate with the nets under 5 um from their Steiner tree, flow unchanged |
 | `make check-targets` | floorplan and scan targets of the placed levels |
-| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each, and the project's own checks; 2 h 57 min from an empty build folder at 8 threads (release run 3) |
+| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each, and the project's own checks; 3 h 23 min from an empty build folder at 12 threads (release run 4) |
 | `make handoff` | the hand-off views of both levels into build/handoff |
-| `make doc-pins`, `make doc-pictures` | the pin tables and layout pictures of the integration notes |
+| `make doc-pins`, `make doc-pictures` | the pin and spare tables and the layout pictures of the integration notes |
 | `make model` | Murphi model check of the slot pipeline |
 
 The test command is `make ci`.
