@@ -35,6 +35,8 @@ npe_partition cts 2          c762f9b  global route  +25.3    0.0      +17.5   0 
 npe_partition route 7        21c29ed  GDS, sign-off +10.8    0.0      +12.1   0        0     3,329.9
 npe_partition route 7, run 4 0a861e3  GDS, sign-off +10.8    0.0      +12.1   0        0     3,329.9
 pawnee_npe route 6, run 4    0a861e3  GDS, sign-off +100.3   0.0      +12.8   0        0     2,069.7
+npe_partition route 7, run 5 5578fb5  GDS, sign-off +10.8    0.0      +12.1   0        0     3,329.9
+pawnee_npe route 6, run 5    5578fb5  GDS, sign-off +100.3   0.0      +12.8   0        0     2,069.7
 pawnee_npe ECO 1             255fc25  ECO, scratch  +34.8    0.0      +7.3    n/a      14    n/a
 pawnee_npe ECO 2             ff0bfe3  ECO, scratch  n/a      n/a      n/a     n/a      n/a   n/a
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
@@ -126,6 +128,12 @@ Notes on the rows:
   route 6. The partition gave SIGNOFF PASS; the top failed only its record
   check, on a setup slack 70 ps better than recorded, and the record was
   renewed at 8331445. Every own check and stage margin passed
+  (release_2.rst).
+- The rows marked run 5 are release run 5, a clean ``make signoff`` from an
+  empty build folder at 5578fb5 in 2 h 58 min at 12 threads, with the
+  renewed record. It built route 7 and route 6 again, their final DEFs equal
+  to run 4's byte for byte, and gave SIGNOFF PASS on both levels with every
+  own check and stage margin passing. They are the release 1.2 databases
   (release_2.rst).
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed

@@ -12,27 +12,23 @@ spikes into a 32-bit stream back to the network. It is built on ASAP7 at
 
 <img src="doc/generated/pawnee_npe_layout.png" width="640" alt="pawnee_npe route 6: the eight partitions, the spine's cell area with its spare cells, and its track use">
 
-Release 1.2 candidate
----------------------
+Release 1.2
+-----------
 
-Release 1.1 (f09ade5) is the declared release. Release 1.2 is not declared
-yet. Its `make signoff` run, from a fresh clone of 0a861e3 with no build
-folder at 12 threads (release run 4, runs/release_2.rst), took 3 h 23 min and
-ended with `make signoff: FAIL, 1 of 15 steps failed`. The partition gave
-SIGNOFF PASS with its spare cells in, and every check of the project's own
-passed: scan shift through every chain, the four-state and power-up run, SLVT
-share, utilization, flat timing of both levels at every corner and mode, the
-IR sum and the clock tree. Every stage margin of the partition, setup and
-hold, was met at its checkpoint. The top failed the sign-off command on one
-item, its record check: its setup slack rose from the recorded +29.9 ps to
-+100.3 ps, beyond the 20 ps that the check allows. Its other 28 checks
-passed.
-
-The record was renewed from that run's build at 8331445. On the same build,
-`signoff run --release` gives SIGNOFF PASS on both levels with the lock
-compared (29 checks on the partition at 0a861e3, 30 on the top at 8331445). A clean `make signoff` at a
-commit with the renewed record is still to be run, and release 1.2 will be
-declared on that run.
+Release 1.2 is declared at 5578fb5. Its `make signoff` run, from a fresh
+clone of 5578fb5 with no build folder and an empty HOME at 12 threads
+(release run 5, runs/release_2.rst), took 2 h 58 min and ended with
+`make signoff: OPEN, 1 of 15 steps fail only on items listed in
+signoff/pending`. Both levels gave SIGNOFF PASS with their spare cells in,
+and every check of the project's own passed: scan shift through every
+chain, the four-state and power-up run, SLVT share, utilization, flat timing
+of both levels at every corner and mode, the IR sum and the clock tree.
+Every stage margin of the partition, setup and hold, was met at its
+checkpoint. On that run's build, `signoff run --release` gives SIGNOFF PASS
+on both levels with the lock compared (29 checks on the partition, 30 on
+the top), and `make handoff` builds the views. Run 5 built both databases
+again equal byte for byte to those of release run 4, at 0a861e3, which had
+failed only the top's record check before the record was renewed.
 
 One flow requirement is open. The partition's RC correlation puts 508 of
 the 1,000 worst endpoints within 15 ps of their global-route estimate,
@@ -41,7 +37,7 @@ puts 751 there. It stands in `signoff/pending`, and `make signoff` reports
 it as open. Sign-off times the extracted layout, so the open item concerns
 the flow's own estimates only.
 
-The candidate changes these since release 1.1:
+Release 1.2 changes these since release 1.1:
 
 - Spare cells in both levels for a metal-only change: 288 in twelve clusters
   over the partition's datapath and accumulate channel, 240 in ten along the
@@ -60,17 +56,17 @@ The candidate changes these since release 1.1:
 - The count of the router's own DRC markers is gone. The sign-off command's
   routing check passes on both levels with 0 rule violations and 0 shorts.
 
-Release 1.1 is declared at f09ade5 and rests on release run 3
-(runs/release_1.rst), a clean `make signoff` that gave SIGNOFF PASS on both
-levels.
+Release 1.1, at f09ade5, rests on release run 3 (runs/release_1.rst), a
+clean `make signoff` that gave SIGNOFF PASS on both levels.
 
 RTL freeze is declared at d60472b: the RTL has not changed since.
 
 Targets and results
 -------------------
 
-All figures are from release run 4 (npe_partition route 7, pawnee_npe route
-6) unless the run column names another.
+All figures are from release run 5 (npe_partition route 7, pawnee_npe route
+6, equal byte for byte to release run 4's) unless the run column names
+another.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -125,7 +121,7 @@ Known weaknesses
   (97 min), with a third output pushed over by nets the router moved. The
   stage now works in rounds and strips only the changed cells' nets; that
   form was stopped in its first route, so it has no verdict
-  (runs/pawnee_npe_eco.rst). With nothing over, as in release run 4, it
+  (runs/pawnee_npe_eco.rst). With nothing over, as in release runs 4 and 5, it
   writes the routed database unchanged.
 - The timing exceptions, each with its reason in the constraints:
   - `scan_en` is held by case analysis in both sign-off modes, low in func and
@@ -157,7 +153,7 @@ level. `make model` also needs the Debian package rumur.
 | `make correlate-npe_partition`, `make margins-npe_partition` | the RC correlation and stage margins of the routed partition |
 | `make correlate-short-npe_partition` | the RC correlation against the global-route estimate with the nets under 5 um from their Steiner tree, flow unchanged |
 | `make check-targets` | floorplan and scan targets of the placed levels |
-| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each, and the project's own checks; 3 h 23 min from an empty build folder at 12 threads (release run 4) |
+| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each, and the project's own checks; 2 h 58 min from an empty build folder at 12 threads (release run 5) |
 | `make handoff` | the hand-off views of both levels into build/handoff |
 | `make doc-pins`, `make doc-pictures` | the pin and spare tables and the layout pictures of the integration notes |
 | `make model` | Murphi model check of the slot pipeline |
