@@ -4,52 +4,8 @@ set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 set prefix $reports/eco_round$round
 
-# SIGN-OFF PARASITICS
-# The routed database is judged on sign-off's own extraction of it, one SPEF
-# for each corner, named as sign-off names its corners. Nothing in this
-# session estimates a wire, so the misses below are sign-off's.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(PARASITICS)/[dict get {slow SS typical TT fast FF} $corner].spef
-}
-set_propagated_clock [all_clocks]
-report_parasitic_annotation
-report_worst_slack -max
-report_worst_slack -min
-
-# PINS OVER
-# Every violator is listed, whatever the report's default count.
-# A line that names a violation and does not parse stops the stage.
-proc pins_over {} {
-  set over [dict create]
-  foreach corner $::env(CORNERS) {
-    foreach kind {max_slew max_capacitance max_fanout} {
-      sta::redirect_string_begin
-      report_check_types -$kind -violators -max_count 1000000 -no_line_splits -digits 3 -scenes $corner
-      set text [sta::redirect_string_end]
-      foreach line [split $text \n] {
-        if {![string match *VIOLATED* $line]} {
-          continue
-        }
-        if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*\(VIOLATED\)\s*$} $line -> pin limit value slack]} {
-          error "eco: unparsed $kind line at $corner: $line"
-        }
-        dict lappend over $pin [list $kind $corner $limit $value $slack]
-      }
-    }
-  }
-  return $over
-}
-
-proc write_pins_over {over path} {
-  set file [open $path w]
-  dict for {pin rows} $over {
-    foreach row $rows {
-      puts $file [format "%-50s %-16s %-8s limit %8s value %8s slack %8s" $pin {*}$row]
-    }
-  }
-  close $file
-}
-
+# The round's summary and the stripped nets' list are written by the repair
+# and by a resumed route alike.
 proc write_summary {figures} {
   set summary [open ${::prefix}_summary.txt w]
   puts $summary "round $::round"
@@ -59,199 +15,7 @@ proc write_summary {figures} {
   close $summary
 }
 
-set over [pins_over]
-write_pins_over $over ${prefix}_drv.txt
-utl::report "eco: round $round, [dict size $over] pins over their slew, capacitance or fanout limit on sign-off's parasitics"
-puts [exec cat ${prefix}_drv.txt]
-
-# Nothing over: the database goes on unchanged.
-if {![dict size $over]} {
-  write_summary {pins_over 0}
-  write_stage $::env(OUTPUT)
-  exit
-}
-
-# Each repair is judged on a new extraction in the next round, so pins still
-# over in the round after the last repair fail the stage.
-if {$round > $::env(ECO_ROUNDS)} {
-  write_summary [list pins_over [dict size $over]]
-  puts "CHECK FAILED eco: [dict size $over] pins over their limits after $::env(ECO_ROUNDS) rounds of repair"
-  exit 1
-}
-
-# CELLS BEFORE
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# REPAIR
-# The top routes globally with M8 at no capacity, as its global-route stage
-# does.
-remove_fillers
-if {$top eq "pawnee_npe"} {
-  set_routing_layers -signal M2-M8
-  set_global_routing_layer_adjustment M8 1.0
-}
-foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
-# Each net with a pin over is mended once. A driving cell is first upsized
-# within its Vt, each size judged on the net's extracted parasitics, which a
-# new driver keeps. Where no size serves, or the driver is a partition or a
-# port, a buffer goes beside the driver for a capacitance, fanout or driver
-# slew miss, and beside the loads for a slew miss at a load.
-set eco_buffer BUFx4f_ASAP7_75t_R
-
-proc net_over {net} {
-  set worst 0.0
-  foreach corner $::env(CORNERS) {
-    foreach kind {max_slew max_capacitance max_fanout} {
-      sta::redirect_string_begin
-      report_check_types -$kind -violators -max_count 1000000 -no_line_splits -digits 3 -scenes $corner -net $net
-      set text [sta::redirect_string_end]
-      foreach {-> slack} [regexp -all -inline {(-?[\d.]+)\s*\(VIOLATED\)} $text] {
-        set worst [expr {min($worst, $slack)}]
-      }
-    }
-  }
-  return $worst
-}
-
-proc db_location {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    set x [expr {$x + [$box xCenter] / double([llength $iterms])}]
-    set y [expr {$y + [$box yCenter] / double([llength $iterms])}]
-  }
-  return [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
-}
-
-# The kit names each size of a function by its drive after the last x
-# (NAND2xp5, NAND2x1, NAND2x1p5), so the sizes of a cell are the masters of
-# its stem in its own Vt, with the same pins.
-proc larger_sizes {inst} {
-  set master [$inst getMaster]
-  if {![regexp {^(\w+?)x[0-9p]+f?_ASAP7_75t_(\w+)$} [$master getName] -> stem vt]} {
-    return {}
-  }
-  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-  set area [expr {[$master getWidth] * [$master getHeight]}]
-  set sizes {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach other [$lib getMasters] {
-      set name [$other getName]
-      if {![regexp "^${stem}x\[0-9p\]+f?_ASAP7_75t_${vt}\$" $name] || $name in $::tech(dont_use)
-          || [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
-        continue
-      }
-      set other_area [expr {[$other getWidth] * [$other getHeight]}]
-      if {$other_area > $area} {
-        lappend sizes [list $name $other_area]
-      }
-    }
-  }
-  return [lmap size [lsort -integer -index 1 $sizes] {lindex $size 0}]
-}
-
-set nets [dict create]
-dict for {pin rows} $over {
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  set net [[$iterm getNet] getName]
-  if {[$iterm isOutputSignal]} {
-    dict lappend nets $net driver
-  } else {
-    dict lappend nets $net $iterm
-  }
-}
-
-set resized 0
-set buffers 0
-set repairs [open ${prefix}_repairs.txt w]
-dict for {net_name problems} $nets {
-  set net [[ord::get_db_block] findNet $net_name]
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  set sta_net [get_nets $net_name]
-  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
-    set inst [$driver getInst]
-    set original [[$inst getMaster] getName]
-    foreach size [larger_sizes $inst] {
-      replace_cell [get_cells [$inst getName]] $size
-      if {[net_over $sta_net] >= 0.0} {
-        break
-      }
-    }
-    if {[net_over $sta_net] >= 0.0} {
-      puts $repairs "$net_name resized [$inst getName] $original [[$inst getMaster] getName]"
-      incr resized
-      continue
-    }
-    replace_cell [get_cells [$inst getName]] $original
-  }
-  set name eco_buffer_$buffers
-  incr buffers
-  set loads [lsearch -all -inline -not -exact $problems driver]
-  if {[llength $loads] == [llength $problems]} {
-    set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    set location [db_location $loads]
-    insert_buffer -buffer_cell $eco_buffer -net $net_name -load_pins $pins -location $location \
-      -buffer_name $name -net_name $name
-    puts $repairs "$net_name buffered by $name beside [llength $loads] loads at $location"
-  } else {
-    set location [db_location [expr {$driver eq "NULL" ? [lrange [$net getBTerms] 0 0] : [list $driver]}]]
-    insert_buffer -buffer_cell $eco_buffer -net $net_name -location $location -buffer_name $name -net_name $name
-    puts $repairs "$net_name buffered by $name beside its driver at $location"
-  }
-}
-close $repairs
-puts [exec cat ${prefix}_repairs.txt]
-utl::report "eco: [dict size $nets] nets mended, $resized drivers upsized, $buffers buffers"
-
-# New cells keep two sites from their neighbours. Abutted, one of them took
-# the last access point of a flop's scan-enable pin (DRT-1231).
-set new_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend new_cells [$inst getName]
-  }
-}
-if {[llength $new_cells]} {
-  set_placement_padding -instances [get_cells $new_cells] -left 2 -right 2
-}
-
-# Only the new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# CHANGED NETS
-# Only the nets of new, resized or moved cells lose their wires. Stripping
-# the nets of every cell within 2 um as well handed the router the
-# partition's port nets in the densest pin field of the top, where its route
-# did not converge. Every stripped net is listed with its reason.
-set stripped [dict create]
-close [open ${prefix}_stripped.txt w]
-
+# Every stripped net is listed with its reason.
 proc strip_nets {nets reason} {
   set report [open ${::prefix}_stripped.txt a]
   foreach net $nets {
@@ -264,34 +28,96 @@ proc strip_nets {nets reason} {
   close $report
 }
 
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+# The top routes globally with M8 at no capacity, as its global-route stage
+# does.
+proc global_route_settings {} {
+  if {$::top eq "pawnee_npe"} {
+    set_routing_layers -signal M2-M8
+    set_global_routing_layer_adjustment M8 1.0
   }
-  incr changed_cells
-  set cell_nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend cell_nets $net
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# REPAIR OR RESUMED ROUTE
+# A route after a DRT-1231 stop runs in a session of its own (see ROUTE), which
+# starts here with the figures of the session that stopped.
+if {[info exists ::env(ECO_RESUME)]} {
+  set repair_figures $::env(ECO_FIGURES)
+  set released_rules $::env(ECO_RULES_RELEASED)
+  set retries $::env(ECO_RETRIES)
+  set stripped [dict create]
+  set listed [open ${prefix}_stripped.txt]
+  foreach line [split [read $listed] \n] {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> name reason]} {
+      dict set stripped $name $reason
     }
   }
-  strip_nets $cell_nets "cell $name"
+  close $listed
+
+  # The pin is named as the router printed it. The top's names keep their
+  # escaped brackets in the database, so the name is looked up as printed
+  # first.
+  if {![regexp {^(.+)/([^/]+)$} $::env(ECO_STRIP_PIN) -> inst_name pin_name]} {
+    error "eco: unparsed pin $::env(ECO_STRIP_PIN)"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: DRT-1231 names $inst_name/$pin_name, which has no net in the database"
+  }
+  global_route_settings
+  global_route -start_incremental
+  strip_nets [list [$iterm getNet]] "DRT-1231 $inst_name/$pin_name, retry $retries"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  utl::report "eco: route resumed after retry $retries, [dict size $stripped] nets stripped"
+} else {
+  source flow/eco_repair.tcl
+  set repair_figures [list pins_over [dict size $over] nets_mended [dict size $nets] changed_cells $changed_cells]
+  set released_rules 0
+  set retries 0
 }
-utl::report "eco: $changed_cells cells new, resized or moved, [dict size $stripped] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# KEPT CLOCK WIRES
+# The tree's nets carry a non-default rule of double spacing, and the level's
+# route drew their pin stubs tapered to the default rule. The router reads a
+# kept wire back without its taper and then finds the stubs too close to the
+# rails (177 metal-spacing markers on npe_partition route 7 with nothing
+# stripped, none with the rule taken off); its repair passes cannot clear
+# them, and they kept an ECO route from converging. A kept wire therefore
+# loses the rule before each route. Its geometry, which passes the
+# technology's own spacing, stays as it is, and a stripped net keeps the rule
+# for its new wire.
+proc release_kept_rules {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  return $count
+}
 
 # ROUTE
 # Two kinds of stop lead to another route, up to ECO_ROUTE_RETRIES in all,
 # each time after the nets concerned have lost their wires. The router can
 # stop on a pin with no access point (DRT-1231) on a net that was not
 # touched, and then that pin's net is routed again. It can end with
-# violations on wires that it read, such as the clock tree's non-default
-# spacing at a register's clock pin, which its repair passes do not clear,
-# and then the nets named in its report are routed again.
+# violations that its repair passes do not clear, and then the nets named in
+# its report are routed again in the same session, which keeps the wires
+# that the router wrote back. A DRT-1231 stop leaves the session's database
+# with no wire at all, since the router takes the wires out of it when it
+# starts and writes them back only at its end; a route after such a stop
+# laid the whole top again (6,091 violations after its first pass, as many
+# as a route from the global route). So the database is written as the
+# router gets it before each route, and after a DRT-1231 stop a new session
+# reads that file, strips the pin's net and routes; this session ends with
+# that session's status.
 proc route_markers {path} {
   if {![file exists $path]} {
     error "eco: the detailed router wrote no report ($path)"
@@ -323,9 +149,13 @@ proc route_markers {path} {
 
 set layers [join [dict get $routing_layers $top] -]
 set drc_report ${prefix}_drc.rpt
-set retries 0
+set resume_db $level_dir/eco_round${round}_resume.odb
 while 1 {
   set_routing_layers -signal $layers -clock $layers
+  set released [release_kept_rules]
+  incr released_rules $released
+  utl::report "eco: non-default rule taken off $released kept nets"
+  write_stage $resume_db
   file delete $drc_report
   utl::teeStringBegin
   set route_failed [catch {
@@ -348,39 +178,31 @@ while 1 {
   }
   incr retries
 
-  # The top's names keep their escaped brackets in the database, as the
-  # router prints them, so the name is looked up as printed first.
   if {$route_failed} {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    set openroad [auto_execok openroad]
+    if {$openroad eq ""} {
+      error "eco: no openroad on PATH for the resumed route"
     }
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: DRT-1231 names $inst_name/$pin_name, which has no net in the database"
-    }
-    set more [list [$iterm getNet]]
-    set reason "DRT-1231 $inst_name/$pin_name, retry $retries"
-  } else {
-    if {![llength $marker_nets]} {
-      break
-    }
-    set more $marker_nets
-    set reason "router violation, retry $retries"
+    utl::report "eco: DRT-1231 $inst_name/$pin_name, retry $retries in a new session"
+    array set ::env [list ECO_RESUME 1 INPUT $resume_db ECO_FIGURES $repair_figures \
+      ECO_RULES_RELEASED $released_rules ECO_RETRIES $retries ECO_STRIP_PIN $inst_name/$pin_name]
+    set status [catch {exec {*}$openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr}]
+    exit $status
   }
-  utl::report "eco: $reason, [llength $more] nets routed again"
-  if {$top eq "pawnee_npe"} {
-    set_routing_layers -signal M2-M8
+  if {![llength $marker_nets]} {
+    break
   }
+  utl::report "eco: router violation, retry $retries, [llength $marker_nets] nets routed again"
+  global_route_settings
   global_route -start_incremental
-  strip_nets $more $reason
+  strip_nets $marker_nets "router violation, retry $retries"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 }
 
 # RESULT
 # The next round judges the routed database on a new extraction.
-set figures [list pins_over [dict size $over] nets_mended [dict size $nets] changed_cells $changed_cells \
-  stripped_nets [dict size $stripped] route_retries $retries]
+set figures [concat $repair_figures \
+  [list stripped_nets [dict size $stripped] rules_released $released_rules route_retries $retries]]
 if {$route_failed} {
   write_summary [concat $figures router_violations stopped]
   puts "CHECK FAILED eco: detailed route stopped on DRT-1231 at $inst_name/$pin_name after $retries retries"
@@ -393,6 +215,5 @@ if {$violations} {
   puts "CHECK FAILED eco: route ended with $violations router violations after $retries retries"
   exit 1
 }
-filler_placement $tech(fill)
 global_connect
 write_stage $::env(ROUND_OUTPUT)

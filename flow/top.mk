@@ -148,11 +148,11 @@ ECO_ROUTE_RETRIES ?= 2
 TOP_ECO_SIGNOFF := $(TOP_DIR)/eco_signoff
 
 $(TOP_DIR)/5_5_eco.stamp: $(TOP_DIR)/5_4_route.odb FORCE
-	$(call write_stamp,$< $(TOP_OPENROAD_INPUTS) flow/eco.tcl signoff/pawnee_npe.toml signoff/pawnee_npe.limits.toml,$(ROUTE_ITERATIONS) $(TOP_GRT_ADJUSTMENTS) $(ECO_ROUNDS) $(ECO_ROUTE_RETRIES))
+	$(call write_stamp,$< $(TOP_OPENROAD_INPUTS) flow/eco.tcl flow/eco_repair.tcl signoff/pawnee_npe.toml signoff/pawnee_npe.limits.toml,$(ROUTE_ITERATIONS) $(TOP_GRT_ADJUSTMENTS) $(ECO_ROUNDS) $(ECO_ROUTE_RETRIES))
 
 $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_5_eco.stamp
 	@mkdir -p $(@D)/logs
-	@rm -rf $@ $(TOP_DIR)/5_5_eco_round*.odb $(TOP_DIR)/eco_failed.odb $(TOP_DIR)/reports/eco_* $(TOP_ECO_SIGNOFF)
+	@rm -rf $@ $(TOP_DIR)/5_5_eco_round*.odb $(TOP_DIR)/eco_failed.odb $(TOP_DIR)/eco_round*_resume.odb $(TOP_DIR)/reports/eco_* $(TOP_ECO_SIGNOFF)
 	@input=$(TOP_DIR)/5_4_route.odb; \
 	for round in $$(seq $$(( $(ECO_ROUNDS) + 1 ))); do \
 	  echo "== 5_5_extract_$$round $(@D)"; \

@@ -506,3 +506,260 @@ Open points
 - The make rule's rounds after the first were not run: the stand-in checks
   ran the script's verdicts in one session, and the no-op run ended in
   round 1.
+
+What the router keeps
+---------------------
+
+This section answers the open points above: why the routes laid the whole
+top again, and whether the clock-stub markers clear.
+
+The router's source marks a net that reaches it with ROUTED or FIXED wires
+as initial routing, and its first three passes then route only the nets
+without wires. scripts/route_keep.tcl runs the router on a routed database
+with the stage's options, optionally after stripping every Nth signal net
+and taking the tree's rule off the nets that keep their wires, and writes
+the DEF before and after; scripts/def_net_diff.py compares the two net by
+net (``--geometry`` leaves out the NONDEFAULTRULE and TAPER keywords). Three
+runs on npe_partition route 7 (release run 4's 5_4_route.odb, 27,185 nets,
+3 threads)::
+
+    TECH_SETUP=build/tech/tech.tcl TOP=npe_partition LEVEL_DIR=OUT THREADS=3 \
+      FLOW_SDC=constraints/npe_partition.sdc CORNERS=slow INPUT=.../5_4_route.odb \
+      STRIP_EVERY=N RELEASE_RULES=R ITERATIONS=I openroad -no_init -no_splash -exit scripts/route_keep.tcl
+
+========================================= ============ ================= =================
+run                                       violations,  nets with other   elapsed
+                                          first pass   shapes or vias
+========================================= ============ ================= =================
+nothing stripped (N 0, R 0, I 1)          177          0                 25 min (2 passes)
+tree's rule taken off (N 0, R 1, I 64)    0            0                 9 min (1 pass)
+and 10 nets stripped (N 2500, R 1, I 64)  0            8                 10 min (1 pass)
+========================================= ============ ================= =================
+
+- With nothing stripped, the router kept every wire and still reported 177
+  metal-spacing violations, 48 on M1 and 129 on M2, each between a net of
+  the tree and VDD. The tree's nets carry its non-default rule (CTS_NDR_0,
+  the default width at double spacing), and the level's route drew their
+  pin stubs TAPER, at the default rule. Read back, the stubs are held to the
+  double spacing. From the fourth pass on, the repair passes rip up nets at
+  such markers; the demonstration's 6 clock-stub markers are of this kind.
+  The router also wrote the kept wires back with 294 of their 1,117 TAPER
+  keywords, the shapes unchanged.
+- With the rule taken off the 115 routed nets that carry it, the first pass
+  found nothing and the route ended there. Only those nets' NONDEFAULTRULE
+  and TAPER keywords differ in the DEF.
+- With 10 signal nets stripped as well, the route also ended after its first
+  pass with 0 violations. 8 nets have other shapes or vias, all of them
+  stripped; the other 2 stripped nets came back with the same wires.
+
+Every pass visits the whole level, so a pass costs about as much as the
+level's own first pass (9 to 11 min here at 3 threads; the level's own
+route's first pass took 4 min at 12 threads) however few nets are stripped.
+
+Why the ECO routes laid the whole top again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demonstration's and ECO 2's routes were both routes after a DRT-1231
+stop. The stage's first route of ECO 2 reached 10% of its first pass with 6
+violations before the stop, as a route that keeps its wires does. The
+router takes the wires out of the database when it starts and writes them
+back only at its end, so the stop leaves the session's database with no
+wire at all: the database that the stage wrote after such a stop, in a run
+described below, held 0 of the 12,959 routed nets' wires, where
+5_4_route.odb holds 12,957. The route after the stop, in the same session or
+in a new one on that database, therefore began from the global route, and
+its first pass ended at 6,091 violations. In a new session on the database
+as the router had got it, the route kept the wires (ECO 3 below).
+
+The DRT-1231 stop itself comes on a kept pin (bus 0's
+``skid_data[9]_reg/SE``) in every run, with or without fill and whatever
+was stripped, and a route with that pin's net stripped passes it. Its cause
+in the router was not found.
+
+Changes to the stage
+~~~~~~~~~~~~~~~~~~~~
+
+- Before each route the stage writes the database as the router gets it
+  (``eco_roundN_resume.odb``). After a DRT-1231 stop, a new session of
+  flow/eco.tcl reads that file, strips the pin's net and routes, and the
+  stage ends with that session's status. A route after router violations
+  stays in the session, which holds the wires that the router wrote back.
+  The repair moved to flow/eco_repair.tcl, which flow/eco.tcl sources, so
+  that the new session starts at the route.
+- The rows are filled again after the changed nets are stripped and before
+  the route, as in the level's own flow, and not after the route. The
+  router's pin access then scans the same 85,940 instances as the level's
+  own route (85,935), against 14,679 without fill.
+- Before each route, every net that keeps its wires loses the tree's
+  non-default rule. Its geometry stays as drawn, and sign-off's routing
+  check holds it to the technology's spacing. A stripped clock net keeps
+  the rule for its new wire. The count is in the round's summary
+  (``rules_released``).
+- The repair report names each buffer as the database holds it.
+
+ECO 3: a route that keeps the wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage was run on the same scratch folder (release run 3's routed top,
+partition outputs held to 11.2 fF), through its make rule, with 5 threads
+and sign-off at ``-j 5``::
+
+    make -o build/pawnee_npe/5_4_route.odb eco-pawnee_npe THREADS=5 SIGNOFF_JOBS=5
+
+Two earlier forms of the change were stopped by hand in their first pass,
+once its count showed a route from the global route (787 violations at 20%,
+against 1,077 in the level's own route): the retry in the same session, with
+fill and the rule taken off, and then a new session on the database written
+after the stop, which held no wire. The form above writes the database
+before each route. From its log::
+
+    eco: round 1, 2 pins over their slew, capacitance or fanout limit on sign-off's parasitics
+    u_spine.gen_bus\[6\].u_spike_first.in_data\[3\] buffered by eco_buffer_07968 beside its driver at 238.668 179.862
+    u_spine.gen_bus\[0\].u_cmd_second.out_ready buffered by eco_buffer_17969 beside its driver at 86.22 145.758
+    eco: 2 cells new, resized or moved, 4 nets to route again
+    [INFO DPL-0001] Placed 71261 filler instances.
+    eco: non-default rule taken off 207 kept nets
+    [ERROR DRT-1231] Pin u_spine.gen_bus\[0\].u_cmd_second.skid_data\[9\]_reg/SE does not have access point
+    eco: DRT-1231 u_spine.gen_bus\[0\].u_cmd_second.skid_data\[9\]_reg/SE, retry 1 in a new session
+    eco: route resumed after retry 1, 5 nets stripped
+
+====== ============ ==========================
+pass   violations   elapsed, 5 threads
+====== ============ ==========================
+0      29           13 min 11 s
+1      1            12 min 45 s
+2      6            5 s
+3      0            1 s
+====== ============ ==========================
+
+The route took 26 min in all, and the stage 1,944 s with its extraction.
+Round 2 had sign-off extract the result (51 s) and listed no pin over, so
+the stage wrote 5_5_eco.odb (make 2,072 s)::
+
+    round 1
+    pins_over 2
+    nets_mended 2
+    changed_cells 2
+    stripped_nets 5
+    rules_released 207
+    route_retries 1
+    router_violations 0
+
+The DEFs of 5_4_route.odb and the result, compared by
+scripts/def_net_diff.py ``--geometry``, differ in 3 nets and add 2, all five
+of them stripped: the two buffered nets, the DRT-1231 pin's ``net4106``
+(55 pins) and the two buffers' output nets. No other net of the 12,971
+changed a shape or a via.
+
+Sign-off's ``electrical``, ``routing`` and ``timing`` checks on the result
+(4 min 2 s at 5 jobs)::
+
+    FAIL  electrical   7 of 13 items passed, 50 s
+            fail capacitance/func/SS: 1 pins over; worst gen_partition[4].u_partition/spk_valid 11.81 fF (at most 11.2)
+    PASS  slack        30 of 30 items passed, 50 s
+    PASS  routing      6 of 6 items passed, 241 s
+    figures: wire_length_um=1.3724e+05 period_ns=1 setup_slack_ns=0.030254 hold_slack_ns=0.007831
+
+The routing check passes, and setup is +30.3 ps at SS and hold +7.8 ps at
+FF. The two pins that the stage buffered are no longer over, and no net
+that the stage did not strip moved.
+
+Pins that the stage did not list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``spk_valid`` of partition 4 was over before the stage as well: on the
+result, ``report_check_types -max_capacitance`` in a session of the stage's
+own gives it at 11.81 fF at SS, and with ``-violators`` it prints no line at
+all, in the same session, at one corner or three, with or without
+``-scenes``. The full list marks three pins VIOLATED at SS
+(``spk_valid`` of partition 4 at 11.81 fF, ``spk_neuron[6]`` of partition 1
+at 11.57 and ``spk_neuron[1]`` of partition 6 at 11.42). The stage took its
+pins from the ``-violators`` form, so it saw none of these. It now reads
+the full list of every pin with a limit and takes the lines marked
+VIOLATED; on ECO 3's result, with its SPEF, that lists the three pins at all
+three corners (30 s). The flow's other drive reports (placement, tree,
+global route, final) still use ``-violators``; they are reports, on which
+nothing is decided.
+
+Sign-off's electrical check on the result named ``spk_valid``, its worst
+pin, and counted 1 pin over.
+
+ECO 4: every pin over, and sign-off on the result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage with the full pin list was run again on the same scratch folder
+at 8 threads and sign-off at ``-j 8``. Round 1 listed 6 partition outputs
+over at one corner or more on sign-off's extraction of 5_4_route.odb
+(capacitance, fF, against 11.2):
+
+=============================================== ====== ====== ======
+pin                                             SS     TT     FF
+=============================================== ====== ====== ======
+``gen_partition[6].u_partition/spk_neuron[3]``  13.73  13.79  13.89
+``gen_partition[0].u_partition/ev_ready``       13.43  13.60  13.86
+``gen_partition[4].u_partition/spk_valid``      11.81  11.86  11.93
+``gen_partition[1].u_partition/spk_neuron[6]``  11.57  11.64  11.75
+``gen_partition[6].u_partition/spk_neuron[1]``  11.42  11.48  11.58
+``gen_partition[6].u_partition/spk_valid``      met    11.20  11.32
+=============================================== ====== ====== ======
+
+Each got a BUFx4f beside the partition's pin. The first route stopped on
+the same DRT-1231 pin, and the new session routed the 13 stripped nets (the
+six mended nets, the six buffers' outputs and ``net4106``):
+
+====== ============ ==========================
+pass   violations   elapsed, 8 threads
+====== ============ ==========================
+0      23           8 min 32 s
+1      2            8 min 16 s
+2      16           under 1 min
+3      0            under 1 min
+====== ============ ==========================
+
+The route took 17 min, the stage 1,333 s, and round 2 found no pin over on
+the new extraction, so the make rule ended after 1,426 s::
+
+    round 1
+    pins_over 6
+    nets_mended 6
+    changed_cells 6
+    stripped_nets 13
+    rules_released 207
+    route_retries 1
+    router_violations 0
+
+The DEF comparison with 5_4_route.odb finds 7 nets changed and 6 added,
+exactly the 13 stripped; no other net changed a shape or a via. Sign-off's
+``electrical``, ``routing`` and ``timing`` checks on the result, with the
+scratch views, took 3 min 39 s::
+
+    PASS  parasitics   3 of 3 items passed, 29 s
+    PASS  electrical   13 of 13 items passed, 30 s
+    PASS  slack        30 of 30 items passed, 30 s
+    PASS  corners      11 of 11 items passed, 30 s
+    PASS  constrained  19 of 19 items passed, 56 s
+    PASS  clocks       16 of 16 items passed, 56 s
+    PASS  sdc          23 of 23 items passed, 56 s
+    PASS  exceptions   3 of 3 items passed, 56 s
+    PASS  routing      6 of 6 items passed, 218 s
+    figures: wire_length_um=1.3724e+05 period_ns=1 setup_slack_ns=0.030254 hold_slack_ns=0.007833
+
+Setup is +30.3 ps at SS and hold +7.8 ps at FF, against +34.8 and +4.2 ps
+on route 3 read with the release 1.1 views. The DRC deck, LVS and the rest
+of sign-off were not run on the result, and the frozen check, which a
+metal-only change will need, was not set up.
+
+Open points
+~~~~~~~~~~~
+
+- The DRT-1231 stop on bus 0's ``skid_data[9]_reg/SE`` comes in every ECO
+  route of this top and costs a first route that stops early in its first
+  pass, and a new session. Its cause in the router was not found.
+- Each pass of the router visits the whole top, so a route of a few nets
+  still takes two passes of 8 to 13 min.
+- The stage buffers a partition output beside the partition's pin, on new
+  cells. A change in metal only will have to reconnect spare cells instead;
+  the stage does not do that yet.
+- The rule taken off the kept clock nets stays off in the database that the
+  stage writes. The geometry is unchanged, and sign-off's routing check
+  passed on it.
