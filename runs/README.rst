@@ -39,6 +39,8 @@ npe_partition route 7, run 5 5578fb5  GDS, sign-off +10.8    0.0      +12.1   0 
 pawnee_npe route 6, run 5    5578fb5  GDS, sign-off +100.3   0.0      +12.8   0        0     2,069.7
 pawnee_npe ECO 1             255fc25  ECO, scratch  +34.8    0.0      +7.3    n/a      14    n/a
 pawnee_npe ECO 2             ff0bfe3  ECO, scratch  n/a      n/a      n/a     n/a      n/a   n/a
+pawnee_npe ECO 3             538d31f* ECO, scratch  +30.3    0.0      +7.8    n/a      0     n/a
+pawnee_npe ECO 4             538d31f  ECO, scratch  +30.3    0.0      +7.8    n/a      0     n/a
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -122,6 +124,20 @@ Notes on the rows:
   router lays the whole top again. The run was stopped in its fourth pass,
   so the row has no figures ("pawnee_npe ECO stage on a
   database with work", section "Rounds and a converging route").
+- pawnee_npe ECO 3 is the ECO stage on the same scratch folder after three
+  changes: the database is written before each route and a DRT-1231 stop
+  resumes from it in a new session, the rows are filled before the route,
+  and kept wires lose the tree's non-default rule. It rerouted the 5 nets
+  that it stripped and no other, and the route ended with 0 violations; the
+  sign-off command's routing and timing checks passed and its electrical
+  check failed on a partition output that the stage's ``-violators`` list
+  had left out ("pawnee_npe ECO stage on a database with work", section
+  "What the router keeps"). It ran on the working tree that 538d31f then
+  committed with the full pin list of ECO 4 (marked with an asterisk).
+- pawnee_npe ECO 4 is the same stage taking its pins from the full check
+  list. It buffered 6 outputs, rerouted the 13 stripped nets and no other,
+  routed to 0 violations in 17 min, and the sign-off command's electrical,
+  routing and timing checks passed on the result (same record).
 - The rows marked run 4 are release run 4, a clean ``make signoff`` from an
   empty build folder at 0a861e3 in 3 h 23 min at 12 threads, with the spare
   cells in both levels. It built route 7 again byte for byte, and the top's

@@ -114,15 +114,20 @@ Known weaknesses
   bar. Two more seeds on each level reached 30 and 29 of 30 on the partition
   and 28 of 30 twice on the top with four new tests; the survivors left
   change no port, or only the timing of `ev_ready` (runs/bench_mutants.rst).
-- The ECO stage repairs on the sign-off command's own extraction, but its
-  incremental detailed route lays the whole top again. On a scratch copy of
-  the top with the partition outputs held to 11.2 fF, it buffered the two
-  pins over, and its route stopped at 14 router violations after 64 passes
-  (97 min), with a third output pushed over by nets the router moved. The
-  stage now works in rounds and strips only the changed cells' nets; that
-  form was stopped in its first route, so it has no verdict
-  (runs/pawnee_npe_eco.rst). With nothing over, as in release runs 4 and 5, it
-  writes the routed database unchanged.
+- The ECO stage has been shown on a scratch copy of the top only, with the
+  partition outputs held to 11.2 fF in place of 15. There (ECO 4) it
+  buffered the 6 outputs that sign-off's extraction showed over, rerouted
+  the 13 nets that it stripped and no other, and the route ended with 0
+  router violations in 17 min; sign-off's electrical, routing and timing
+  checks passed on the result. The DRC deck and LVS were not run on it.
+  Every ECO route of the top stops once with DRT-1231 on one kept
+  scan-enable pin, and the stage then routes again in a new session with
+  that pin's net stripped; the cause in the router was not found. Each
+  route takes at least two passes over the whole top (8 to 13 min each at
+  8 threads). The stage mends with new buffers; reconnecting spare cells for
+  a change in metal only is not written yet (runs/pawnee_npe_eco.rst). With
+  nothing over, as in release runs 4 and 5, it writes the routed database
+  unchanged.
 - The timing exceptions, each with its reason in the constraints:
   - `scan_en` is held by case analysis in both sign-off modes, low in func and
     high in shift. The engine's bench fails if `scan_en` rises in a
