@@ -172,7 +172,7 @@ column names the run or check that covers each fix.
      - low
      - The script, its record and the weakness are gone. The documents cite
        the routing check of the sign-off command.
-     - Sign-off ``routing`` in release run 4, 0 violations and 0 shorts on both
+     - Sign-off ``routing`` in release runs 4 and 5, 0 violations and 0 shorts on both
        levels (runs/release_2.rst).
    * - L2
      - Neither level has a spare cell, so any change after hand-off reopens
@@ -182,9 +182,9 @@ column names the run or check that covers each fix.
        and along the top's spine, created after global placement with tied
        inputs, logic and ties ``dont_touch`` and flops free (specification,
        "Spare cells"). The integration notes list them.
-     - Release run 4, with the spares in: SIGNOFF PASS on the partition, and
-       on the top every check but the record of its setup slack; the
-       generated spare tables.
+     - Release run 5, with the spares in: SIGNOFF PASS on both levels
+       (release run 4 before it failed only the top's record of its setup
+       slack); the generated spare tables.
    * - L3
      - The ECO stage plans its repair on the estimate, so a pin over its limit
        only on the extraction stays over (``spk_neuron[5]`` of partition 7 at
@@ -194,9 +194,12 @@ column names the run or check that covers each fix.
        database at each corner and mends every pin over its slew,
        capacitance or fanout limit on them.
      - The top's ECO record (runs/pawnee_npe_eco.rst), on a database with
-       one budget tightened: both pins mended, but the route stopped at 14
-       router violations and left a third pin over. The stage in rounds
-       that followed has no verdict yet.
+       one budget tightened: in ECO 4 the stage mended all 6 pins over,
+       rerouted only the 13 nets that it stripped, with 0 router
+       violations, and sign-off's electrical, routing and timing checks
+       passed on the result. ECO 1 before it stopped at 14 router
+       violations, and ECO 3 passed routing but missed a pin that the
+       stage's list of violators left out.
    * - L4
      - The partition's hold margin is stated and not checked. The tree and
        global-route checkpoints missed it, and the flow times its inputs
@@ -207,7 +210,7 @@ column names the run or check that covers each fix.
        checkpoints. The flow times hold from the BUFx4 driver, and the tree
        and global-route stages repeat their hold repair until the legal or
        freshly routed database keeps the margin.
-     - ``make margins-npe_partition`` in release run 4 (+20.0 ps at both
+     - ``make margins-npe_partition`` in release runs 4 and 5 (+20.0 ps at both
        checkpoints), its runs on bad inputs, and sign-off's +12.1 ps of hold
        at FF (runs/npe_partition_margins.rst).
    * - L5
