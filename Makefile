@@ -12,6 +12,7 @@ export TMPDIR := /tmp
 -include tests/unit/unit.mk
 -include scripts/signoff.mk
 -include flow/doc.mk
+-include eco/eco.mk
 
 .PHONY: help test ci early
 

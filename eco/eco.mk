@@ -1,0 +1,58 @@
+# SPIKE ENABLE CHANGE
+# Rev B of the top, made in metal on release 1.2's spare cells. Its RTL and
+# bench are release 1.2's with the patches of eco/spike_enable applied to a
+# copy, so that the release's own files still build the base.
+SE_NAME := pawnee_npe_spike_enable
+SE_DIR := $(LEVEL_ROOT)/$(SE_NAME)
+SE_SRC := $(SE_DIR)/src
+SE_PATCHES := $(sort $(wildcard eco/spike_enable/*.patch))
+SE_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.json tb/models/*.v model/*.sv model/*.py))
+
+.PHONY: revb-src revb-bench revb-bench-build
+
+revb-src: $(SE_SRC)/src.stamp
+
+$(SE_DIR)/src.hash: FORCE
+	$(call write_stamp,$(SE_PATCHES) $(SE_COPIED),)
+
+$(SE_SRC)/src.stamp: $(SE_DIR)/src.hash
+	rm -rf $(SE_SRC).tmp
+	mkdir -p $(SE_SRC).tmp
+	cp --parents $(SE_COPIED) $(SE_SRC).tmp/
+	for patch in $(SE_PATCHES); do \
+	  patch -p1 --batch --no-backup-if-mismatch -d $(SE_SRC).tmp < $$patch || exit 1; \
+	done
+	cp $< $(SE_SRC).tmp/src.stamp
+	rm -rf $(SE_SRC)
+	mv $(SE_SRC).tmp $(SE_SRC)
+
+# REV B BENCH
+# As make bench, on the patched copy.
+SE_TB_BUILD := $(SE_DIR)/tb
+SE_TB_BIN := $(SE_TB_BUILD)/obj/pawnee_npe_tb
+
+revb-bench-build: $(SE_TB_BIN)
+
+$(SE_TB_BIN): $(SE_SRC)/src.stamp
+	@mkdir -p $(SE_TB_BUILD)
+	cd $(SE_SRC) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j 4 \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module pawnee_npe_tb -Mdir $(abspath $(SE_TB_BUILD))/obj -o pawnee_npe_tb \
+	  rtl/npe_pkg.sv $$(ls rtl/*.sv | grep -v npe_pkg.sv) tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v \
+	  tb/models/icg_model.v model/npe_model_pkg.sv tb/pawnee_npe_tb.sv > $(abspath $(SE_TB_BUILD))/build.log 2>&1 \
+	  || (tail -40 $(SE_TB_BUILD)/build.log; exit 1)
+
+revb-bench: $(SE_TB_BIN)
+	@status=0; \
+	python3 -c 'import json; print("\n".join(json.load(open("$(SE_SRC)/tb/runs.json"))))' > $(SE_TB_BUILD)/runs.txt; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log="$(SE_TB_BUILD)/$$name.log"; \
+	  $(SE_TB_BIN) +verilator+seed+1 $$args +period_ns=$(TB_PERIOD) > "$$log" 2>&1; \
+	  last=$$(grep -v -E '^(- |FIGURE )' "$$log" | tail -1); \
+	  echo "$$name: $$last"; \
+	  grep -q '^BENCH FAIL' "$$log" && grep '^BENCH FAIL' "$$log"; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' "$$log"; then status=1; fi; \
+	done < $(SE_TB_BUILD)/runs.txt; \
+	exit $$status
