@@ -56,3 +56,20 @@ revb-bench: $(SE_TB_BIN)
 	  if [ "$$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' "$$log"; then status=1; fi; \
 	done < $(SE_TB_BUILD)/runs.txt; \
 	exit $$status
+
+# REV B SYNTHESIS
+# The equivalence reference of the change, synthesized as the base's top is.
+SE_JSON := eco/spike_enable/design.json
+SE_RTL = $(call json_field,$(SE_JSON),files)
+SE_ENV = $(subst LEVEL_DIR=$(TOP_DIR),LEVEL_DIR=$(SE_DIR),$(TOP_ENV))
+
+.PHONY: synth-$(SE_NAME)
+synth-$(SE_NAME): $(SE_DIR)/1_synth.v
+
+$(SE_DIR)/1_synth.stamp: $(SE_SRC)/src.stamp $(TECH_SETUP) FORCE
+	$(call write_stamp,$(SE_JSON) $(SE_RTL) flow/synth.tcl flow/synth_pawnee_npe.tcl $(TECH_SETUP),$(ABC_DELAY_PS) $(CLOCK_GATE_MIN_FLOPS))
+
+$(SE_DIR)/1_synth.v: $(SE_DIR)/1_synth.stamp
+	$(call run_stage,1_synth,$(SE_ENV) RTL_FILES="$(SE_RTL)" ABC_DELAY_PS=$(ABC_DELAY_PS) \
+	  CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS) $(YOSYS) -c flow/synth_pawnee_npe.tcl)
+	@cat $(SE_DIR)/reports/synth_summary.txt

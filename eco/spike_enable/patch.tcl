@@ -1,0 +1,80 @@
+# Rev B's spike enable as a patch on release 1.2's routed top, in spare cells
+# only. Each gate is {name function anchor connections}: its logic function,
+# the point it is placed near, and its pins. flow/eco_spares.tcl maps each
+# function onto the nearest free spare that can serve it. A net named se_* is
+# new, and any other net is release 1.2's own. The flops are anchored at the
+# partition pins of their bus and placed by the clock leaf query.
+#
+# Release 1.2's nets that the patch reads were found by simulating its final
+# netlist from random register values against the RTL's expressions
+# (eco/spike_enable/find_nets.py), and sign-off's equivalence check against rev
+# B's synthesis proves the result:
+#   _04834_  not (head_valid and not step_due)
+#   _04808_  type bit 63 or bit 62        _04807_  not bit 62
+#   _04818_  not target bit 57            _04936_  target bit 56
+#   net3076 _05176_ net3077 _05166_ _05161_ _05156_  head_data[0] to [5], inverted
+#   _05148_ _05149_ _05150_  head_data[6] from entries 1 2, 0 4 7 and 3 5 6
+#   _05146_ _05143_ _05142_  head_data[7] from entries 1 2 5 6, 0 4 and 3 7
+#   _05192_  core_reset, the root of its buffer tree
+
+# WRITE DECODE
+# An engine packet with target 01, taken while no step is due.
+set patch_decode {
+  {type_check   and2 {net _04808_} {A _04808_ B _04807_ Y se_type}}
+  {target_check and2 {net _04818_} {A _04818_ B _04936_ Y se_target}}
+  {packet_check and2 {net _04834_} {A se_type B se_target Y se_packet}}
+  {packet_inv   inv  {net _04834_} {A se_packet Y se_packet_n}}
+  {write        nor2 {net _04834_} {A se_packet_n B _04834_ Y se_write}}
+  {write_inv    inv  {net _04834_} {A se_write Y se_write_n}}
+  {set          nor2 {net _05192_} {A {tree _05192_} B {tree scan_en} Y se_set_n}}
+}
+
+# DATA BITS 6 AND 7
+# The head mux has no single net for these bits, so each is the OR of its
+# three partial terms, made here inverted.
+set patch_data {
+  {data6_low or2  {net _05148_} {A _05148_ B _05149_ Y se_data6_low}}
+  {data6     nor2 {net _05148_} {A se_data6_low B _05150_ Y se_data_n6}}
+  {data7_low or2  {net _05146_} {A _05146_ B _05143_ Y se_data7_low}}
+  {data7     nor2 {net _05146_} {A se_data7_low B _05142_ Y se_data_n7}}
+}
+set data_n {net3076 _05176_ net3077 _05166_ _05161_ _05156_ se_data_n6 se_data_n7}
+
+# ENABLE BITS
+# Each bit holds its value, loads the packet's bit on a write, and is set by
+# the core reset and by scan_en. The flop has only QN (se_off, the bit
+# inverted), and the hold mux takes the data and the bit inverted.
+set patch_bits {}
+foreach bit {0 1 2 3 4 5 6 7} {
+  set data [lindex $data_n $bit]
+  lappend patch_bits \
+    [list bit$bit flop [list bus $bit] [list D se_next$bit QN se_off$bit]] \
+    [list hold$bit mux [list gate bit$bit] [list S se_write D1 $data S_N se_write_n D0 se_off$bit Y se_keep$bit]] \
+    [list keep_inv$bit inv [list gate bit$bit] [list A se_keep$bit Y se_keep_n$bit]] \
+    [list next$bit nand2 [list gate bit$bit] [list A se_keep_n$bit B se_set_n Y se_next$bit]]
+}
+
+# LINK GATES
+# At the partition end of each spike bus. The partition's spk_valid and
+# spk_ready pins move to new nets, and the gates drive the nets that the pins
+# were on. The north bus of each pair gates its valid with an inverter and a
+# NOR2, since a cluster holds one AND2.
+set patch_links {}
+foreach {south north} {0 7 1 6 2 5 3 4} {
+  lappend patch_links \
+    [list on$south inv [list bus $south] [list A se_off$south Y se_on$south]] \
+    [list valid$south and2 [list bus $south] [list A se_spk_valid$south B se_on$south Y "valid_link $south"]] \
+    [list ready$south or2 [list bus $south] [list A "ready_link $south" B se_off$south Y se_spk_ready$south]] \
+    [list valid_inv$north inv [list bus $north] [list A se_spk_valid$north Y se_spk_valid_n$north]] \
+    [list valid$north nor2 [list bus $north] [list A se_spk_valid_n$north B se_off$north Y "valid_link $north"]] \
+    [list ready$north or2 [list bus $north] [list A "ready_link $north" B se_off$north Y se_spk_ready$north]]
+}
+set patch_pins {}
+foreach bus {0 1 2 3 4 5 6 7} {
+  lappend patch_pins [list "gen_partition\[$bus\].u_partition" spk_valid se_spk_valid$bus]
+  lappend patch_pins [list "gen_partition\[$bus\].u_partition" spk_ready se_spk_ready$bus]
+}
+
+# Link gates come first, since they must sit at the partition end, then the
+# bits beside their flops, then the decode and the data.
+set patch_gates [concat $patch_bits $patch_links $patch_decode $patch_data]
