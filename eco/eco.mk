@@ -73,3 +73,56 @@ $(SE_DIR)/1_synth.v: $(SE_DIR)/1_synth.stamp
 	$(call run_stage,1_synth,$(SE_ENV) RTL_FILES="$(SE_RTL)" ABC_DELAY_PS=$(ABC_DELAY_PS) \
 	  CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS) $(YOSYS) -c flow/synth_pawnee_npe.tcl)
 	@cat $(SE_DIR)/reports/synth_summary.txt
+
+# BASE CHECK
+# The rebuilt base must equal release 1.2 on both levels before the patch is
+# applied: each final DEF against its digest from release 1.2.
+SE_BASE_DEFS := $(TOP_DIR)/6_final.def $(LEVEL_ROOT)/npe_partition/6_final.def
+
+$(SE_DIR)/base.txt: $(TOP_DIR)/6_final.odb eco/spike_enable/base.sha256
+	@mkdir -p $(@D)
+	@if sha256sum --strict -c eco/spike_enable/base.sha256 > $@.tmp 2>&1; then \
+	  cat $@.tmp; mv $@.tmp $@; echo "base: PASS, both levels equal release 1.2"; \
+	else cat $@.tmp; rm -f $@.tmp; echo "CHECK FAILED base: the rebuilt base differs from release 1.2"; exit 1; fi
+
+# PATCH
+# The patch is mapped onto the base's free spares and connected in metal.
+# A spare must lie within SPARE_REACH_UM of the point its gate is placed
+# near, and a flop within LEAF_REACH_UM of its clock leaf, whose latency on
+# placement estimates lies within LATENCY_WINDOW_PS of the clock of its
+# bus's first spine stage. No changed net may have wires on SE_HELD_LAYERS.
+SPARE_REACH_UM ?= 150
+LEAF_REACH_UM ?= 30
+LATENCY_WINDOW_PS ?= 25
+FORM_PENALTY_UM ?= 10
+SE_HELD_LAYERS ?= M6 M7 M8 M9
+SE_ROUTE_LAYERS ?= M2 M5
+SE_PATCH_ENV = $(SE_ENV) PATCH=eco/spike_enable/patch.tcl SPARE_REACH_UM=$(SPARE_REACH_UM) \
+  LEAF_REACH_UM=$(LEAF_REACH_UM) LATENCY_WINDOW_PS=$(LATENCY_WINDOW_PS) FORM_PENALTY_UM=$(FORM_PENALTY_UM) \
+  HELD_LAYERS="$(SE_HELD_LAYERS)"
+
+.PHONY: patch-$(SE_NAME) route-$(SE_NAME) final-$(SE_NAME) eco-spares-refusal
+
+patch-$(SE_NAME): $(SE_DIR)/5_1_patch.odb
+route-$(SE_NAME): $(SE_DIR)/5_2_route.odb
+final-$(SE_NAME): $(SE_DIR)/6_final.odb
+
+$(SE_DIR)/5_1_patch.stamp: $(SE_DIR)/base.txt FORCE
+	$(call write_stamp,$(TOP_DIR)/6_final.odb $(TOP_OPENROAD_INPUTS) eco/spike_enable/patch.tcl flow/eco_spares.tcl,$(SPARE_REACH_UM) $(LEAF_REACH_UM) $(LATENCY_WINDOW_PS) $(FORM_PENALTY_UM) $(SE_HELD_LAYERS))
+
+$(SE_DIR)/5_1_patch.odb: $(SE_DIR)/5_1_patch.stamp
+	$(call run_stage,5_1_patch,$(SE_PATCH_ENV) CORNERS=slow INPUT=$(TOP_DIR)/6_final.odb OUTPUT=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco_spares.tcl)
+
+# The mapping must refuse a patch that the spares can't serve: eleven muxes at
+# the decoder, where clusters sp2 to sp6 hold ten within reach.
+eco-spares-refusal: $(SE_DIR)/base.txt
+	@mkdir -p $(SE_DIR)/refusal
+	@if $(subst LEVEL_DIR=$(SE_DIR),LEVEL_DIR=$(SE_DIR)/refusal,$(SE_PATCH_ENV)) PATCH=eco/spike_enable/refusal.tcl \
+	    CORNERS=slow INPUT=$(TOP_DIR)/6_final.odb OUTPUT=$(SE_DIR)/refusal/refusal.odb \
+	    $(OPENROAD) -no_init -no_splash -exit flow/eco_spares.tcl > $(SE_DIR)/refusal/refusal.log 2>&1; then \
+	  echo "CHECK FAILED eco-spares-refusal: the mapping accepted a patch beyond the spares"; exit 1; fi
+	@grep 'CHECK FAILED eco_patch: gate .* the nearest free one, spare_sp[0-9]*_[a-z0-9]*_[0-9]* in cluster sp[0-9]*, is' \
+	  $(SE_DIR)/refusal/refusal.log || { tail -5 $(SE_DIR)/refusal/refusal.log; \
+	  echo "CHECK FAILED eco-spares-refusal: the mapping failed without naming the spare and cluster"; exit 1; }
+	@echo "eco-spares-refusal: PASS, the mapping refused the patch and named the spare and its cluster"

@@ -316,15 +316,16 @@ foreach {count gate} $order {
         set best $inst
         set best_distance $d
         set best_form $form
+        set best_reach [distance $point [inst_point $inst]]
       }
     }
   }
   if {$best eq ""} {
     fail "gate $name needs a free spare for $function near [join $anchor { }], and none is left"
   }
-  if {$best_distance > $reach} {
+  if {$best_reach > $reach} {
     regexp {^spare_(sp\d+)_} [$best getName] -> cluster
-    fail "gate $name needs a spare for $function within [um $reach] um of [join $anchor { }]; the nearest free one, [$best getName] in cluster $cluster, is [um $best_distance] um away"
+    fail "gate $name needs a spare for $function within [um $reach] um of [join $anchor { }]; the nearest free one, [$best getName] in cluster $cluster, is [um $best_reach] um away"
   }
   lassign $best_form kind map high
   dict set placed $name $best

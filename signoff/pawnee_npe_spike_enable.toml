@@ -10,6 +10,39 @@ synth = "build/pawnee_npe_spike_enable/1_synth.v"
 odb = "build/pawnee_npe_spike_enable/6_final.odb"
 gds = "build/pawnee_npe_spike_enable/6_final.gds"
 
+# FROZEN BASE
+# The change is made in metal on release 1.2's spares: every cell stays as
+# and where it was, and M6 to M9 with their vias are held. The base is
+# rebuilt in the same run and checked against release 1.2's DEFs first.
+[frozen]
+start = "build/pawnee_npe/6_final.odb"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M6", "V5", "M7", "V6", "M8", "V7", "M9", "V8"]
+except = ["spare_sp3_flop_0", "spare_sp3_flop_1", "spare_sp4_flop_0", "spare_sp4_flop_1", "spare_sp5_flop_0", "spare_sp5_flop_1", "spare_sp6_flop_0", "spare_sp6_flop_1"]
+reason = "the eight spike enable bits are spare flops that join ungated clk_core register leaves, so the clock tree gains them as sinks; the ECO stage chooses them by query and fails when its choice differs from this list"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The patch changes the pins of 136 nets: 71 new ones and 65 of the base,
+# each routed again whole (reports/eco_patch.nets of the ECO stage).
+[[goal]]
+figure = "nets_rerouted"
+max = 136
+
 # The partition is hardened once and placed eight times. Its views are
 # written from its own final database by flow/abstract.tcl, one corner a
 # session, and its GDS is a copy of its own.
