@@ -8,6 +8,11 @@ which advances 256 Hodgkin-Huxley neurons per timestep. The top level takes a
 configuration to the partitions along a central spine, and merges their spikes
 into one 32-bit stream back to the NoC. The chip carries 64 engines.
 
+Release 1.2 is the base design. Rev B of the top is release 1.2 with one
+function added, the partition spike enable of `Spike enable`_, which is made
+in metal on release 1.2's spare cells. Everything else in this document holds
+for both.
+
 This document is the specification. The port-level behaviour that a user or a
 testbench sees is written out in the interface notes (pawnee-npe interface),
 and the review of the plan in the design review table.
@@ -147,12 +152,14 @@ type        fields
 01 config   [61:59] partition, [58] broadcast to all eight,
             [57:56] target (00 constant, 01 table lane, 10 state lane),
             [55:54] lane, [53:46] address, [31:0] data
-10 engine   [57:56] target (00 engine number), [5:0] engine number
+10 engine   [57:56] target (00 engine number, 01 spike enable),
+            [5:0] engine number, [7:0] spike enable
 11          undefined, dropped
 =========== ========================================================
 
 An event with delay 0, a configuration packet with target 11 and an engine
-packet with a target other than 00 are dropped without effect. A constant
+packet with target 10 or 11 are dropped without effect. Release 1.2 has no
+spike enable and drops an engine packet with target 01 as well. A constant
 write carries the register index in ``address[3:0]`` and the value in
 ``data[15:0]``. Indexes 12 to 15 are dropped by the partition.
 
@@ -184,7 +191,9 @@ index name    format
 
 All constants are zero after a core reset. The engine number (6 bits) is a
 top-level register, also zero after reset. Like the constants, a new value
-applies from the first step whose mark the engine packet is ahead of.
+applies from the first step whose mark the engine packet is ahead of. The
+spike enable of rev B is the other top-level register, and it takes effect
+at once (see `Spike enable`_).
 
 Spike words
 -----------
@@ -294,6 +303,88 @@ A tick while ``done`` is low is ignored.
 Configuration is sent only while ``done`` is high, and must be accepted before
 the next tick is given. The interface notes state this rule and the bench
 asserts it.
+
+Spike enable
+------------
+
+Rev B has an 8-bit spike enable, bit i for partition i, and release 1.2 has
+none. An engine that never writes it behaves as release 1.2. The partitions,
+the command bus and the spike word format are the same in both.
+
+A partition whose bit is 0 still sweeps and still offers its spikes. The
+spine takes each of them in the cycle it is offered and drops it at the
+partition end of that partition's spike bus. A dropped spike never enters
+the spine stages, the merge or the spike port, and takes none of the port's
+bandwidth. The rule for ``done`` in `Timesteps`_ is unchanged, because a
+dropped spike is never written into the crossing FIFO. A step in which every
+spike is dropped ends as a step without spikes does, and a low ``spk_ready``
+then holds nothing up. The spike words of enabled partitions are unchanged
+in content and, per partition, in order.
+
+An engine packet with target 01 loads the enable from ``ev_data[7:0]``. The
+decoder reads it from the event FIFO as it reads an engine number packet. It
+is not forwarded to a partition and does not wait for the command register,
+so it lies ahead of or behind a mark by the same rule as any packet. The
+register loads at the core clock edge at which the decoder takes the packet,
+and the new value applies from the next core cycle. Unlike the engine number,
+it is not held until the next step command. The enable is configuration and
+is written under the rule at the end of `Timesteps`_, so a write is in place
+before the step command of the next tick and every spike of a step sees one
+value. What a write outside the rule does is listed in the interface notes
+(pawnee-npe interface, "Requests that meet").
+
+A core reset, with ``rst_core_n`` alone or with ``rst_noc_n``, sets every bit.
+A NoC reset alone keeps the value. Shift sets the bits too (see
+`Scan of the spike enable`_).
+
+The register, ``spike_enable``, is in ``npe_spine``. The decoder drives
+``enable_write`` in the cycle it takes a target-01 packet and ``enable_data``
+from the packet's low eight bits. The register is set to all ones in a cycle
+in which ``reset || scan_en`` is high, and loaded on ``enable_write``
+otherwise. Each spike bus is gated at its
+partition end, ahead of its first spine stage, with one gate on the valid
+path and one on the ready path::
+
+    spike_link_valid  = part_spk_valid[i] && spike_enable[i]
+    part_spk_ready[i] = spike_link_ready || !spike_enable[i]
+
+Rev B's RTL is release 1.2's with this change applied to a copy
+(``make revb-src``), so the release's own RTL still builds the base. In the
+layout the change is mapped onto release 1.2's nets with spare cells only,
+and the patched netlist is proved equal to rev B's own synthesis.
+
+The partitions face each other across the spine in pairs, and the drop gates
+of a pair are taken from the spine cluster beside its spike ports. The
+positions below are those of release 1.2's routed top (release run 5), whose
+clusters ``sp0`` to ``sp9`` lie along the spine from x = 30 to 615 um, 65 um
+apart, at about y = 162 um.
+
+===== ================== ============ ================
+pair  spike ports x (um) drop gates   cluster x (um)
+===== ================== ============ ================
+0/7   81                 ``sp1``      95
+1/6   243.5              ``sp3``      225
+2/5   406                ``sp6``      420
+3/4   568                ``sp8``      550
+===== ================== ============ ================
+
+Every top register and both spine stages of every spike bus lie at the
+centre of the spine, between x = 217 and 432 um. The enable flops are
+spare ``DFFHQNx2``, which have a QN output only and no reset or scan input,
+so the set is made in their D logic. Each flop must hang on a ``clk_core``
+register leaf with no clock gate above it, because a flop behind a gate gets
+no edge while the gate is closed and can keep its power-up value. The
+nearest such leaf to ``sp1`` and ``sp8`` lies about 130 um away, so the flops
+of the pairs 0/7 and 3/4 are taken from the centre clusters. The
+integration notes list the spares that rev B uses.
+
+Scan of the spike enable
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight bits are on no scan chain, so scan does not test them. They are set
+to ones in every core cycle in which ``scan_en`` is high, so that no capture
+behind them is unknown, and their faults are seen at the spike port in
+functional test. ``scan_en`` is low in functional use.
 
 Partition operation
 -------------------
@@ -810,6 +901,8 @@ Known weaknesses
 ----------------
 
 - The RC correlation above is not met, after four attempts.
+- Scan does not test the eight bits of rev B's spike enable (see
+  `Scan of the spike enable`_).
 - The partition's worst setup path, +10.8 ps at SS on route 7, runs from a
   register behind a clock gate to one on the register tree. The two trees
   part at the clock pin and meet only in their mean arrival, and hold repair
