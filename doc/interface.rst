@@ -53,12 +53,14 @@ packets are taken and then dropped without any effect:
 - type 11 (undefined),
 - an event with delay 0,
 - a configuration packet with target 11,
-- an engine packet with a target other than 00,
+- an engine packet with target 10 or 11, and in release 1.2 also one with
+  target 01,
 - a constant write with an index from 12 to 15.
 
 Bits that the packet tables do not list are ignored. In a configuration packet
 with the broadcast bit set, the partition field is ignored and all eight
-partitions are written. Engine packets carry no partition.
+partitions are written. Engine packets carry no partition. In rev B an
+engine packet with target 01 loads the spike enable.
 
 An event adds its weight to one half of one slot word of one partition. The
 weight is an unsigned Q4.12 input, and the half (excitatory or inhibitory)
@@ -80,6 +82,10 @@ state rows 0 to 255       partition   kept (unknown at       same
                                       power-up)
 staging register (96 bit) partition   not defined            at once
 engine number (6 bit)     engine      zero                   same as constants
+spike enable (8 bit)      engine      all ones               at once, from the
+                                                             core cycle after
+                                                             the packet is
+                                                             decoded
 ========================= =========== ====================== ==================
 
 Table and state rows are written one 32-bit lane at a time. Lanes 0, 1 and 2
@@ -99,6 +105,11 @@ At power-up the table and state memories hold unknown values. The testbench
 loads every table row and every state row of every partition, and all twelve
 constants, before the first tick. The engine number is used only in spike
 words.
+
+The spike enable is in rev B only. Bit i passes the spike words of partition
+i (see `Spikes`_ and pawnee-npe specification, "Spike enable"), and an engine
+that never writes it behaves as release 1.2. A write of the enable is
+configuration and keeps the rule below.
 
 Configuration is legal only while ``done`` is high, and a packet must be taken
 at the port at least five core cycles before the tick that is to use it (the
@@ -147,8 +158,9 @@ engine number written ahead of the mark.
 
 ``done`` rises again once every partition has finished its sweep, the spike
 spine and merge are empty, and every spike word of the step has been taken at
-the spike port. So a spike of step t is always taken before any spike of step
-t + 1, and before ``done`` rises.
+the spike port (in rev B, every word of the enabled partitions). So a spike of
+step t is always taken before any spike of step t + 1, and before ``done``
+rises.
 
 Spikes
 ------
@@ -157,6 +169,10 @@ Within one partition, the spike words of a step leave in neuron order. Words of
 different partitions are merged round robin, and their relative order depends
 on timing, so the testbench compares each partition's sequence on its own and
 the set of words of each step.
+
+In rev B a partition whose spike enable bit is 0 still sweeps, but none of its
+words reaches the port, and ``done`` does not wait for them. The words of the
+enabled partitions are unchanged in content and, per partition, in order.
 
 A step with many spikes, or a low ``spk_ready``, makes the step longer but
 changes no result. A partition that has no room for the spikes of the neurons
@@ -209,9 +225,31 @@ events and configuration to one partition       independent, events may pass
                                                 configuration
 two configuration writes to one register or     the later one wins
 row
-engine packet                                   its number is carried by every
+engine number packet                            its number is carried by every
                                                 later step whose mark it is
                                                 ahead of
+spike enable written between steps, under the   in place before the step command
+rule                                            of the next tick, so every spike
+                                                of that step sees the new value
+spike enable written while ``done`` is low      applies from the core cycle after
+(outside the rule)                              the decoder takes it. A spike
+                                                that its partition offers while
+                                                its bit is 0 is dropped, and one
+                                                taken into the spine while its
+                                                bit was 1 is delivered. For a
+                                                partition whose bit falls in the
+                                                step, the delivered words are a
+                                                prefix of its spike sequence,
+                                                and for one whose bit rises, a
+                                                suffix. No word is duplicated or
+                                                altered.
+a bit cleared while its partition has a spike   the spike is dropped in the next
+waiting, offered and not yet taken (outside     cycle
+the rule)
+every bit 0, with ``spk_ready`` low             every spike is dropped, the step
+                                                ends as a step without spikes
+                                                does, and ``spk_ready`` holds
+                                                nothing up
 delay 0, type 11, dropped targets and indexes   taken at the port, no effect
 =============================================== ================================
 
@@ -246,6 +284,7 @@ FIFO                          offered one
 spikes in partitions, spine   lost              kept, sent after  lost
 and merge                                       the reset
 table and state memories      kept              kept              kept
+spike enable (rev B)          set to all ones   kept              set to all ones
 a step in progress            cut short         stalls on spikes  cut short
                                                 and goes on
 pending mark                  lost with the     counts as         lost
@@ -327,6 +366,11 @@ These rules hold at the scan ports:
 The top testbench asserts the first rule in every run, and the scan shift
 testbench asserts the second at every clock edge while it shifts the chains of
 the final netlists.
+
+In rev B the eight flops of the spike enable are on no chain, so scan does not
+test them. They are set to ones in every core cycle in which ``scan_en`` is
+high, so they are all ones after a shift and the captures behind them are
+known. Their faults are seen at the spike port in functional test.
 
 Partition command bus
 ---------------------
