@@ -239,3 +239,84 @@ column names the run or check that covers each fix.
        were drawn on each level.
      - Release run 4's technology set-up, and the mutant record
        (runs/bench_mutants.rst).
+
+Change 1, the spike enable
+--------------------------
+
+A review of rev B's spike enable (specification, "Spike enable") gave the
+findings C1 to C4. The last column names the bench runs by their ``+test=``
+argument and the checks of the sign-off command by name, as run on the
+change's sign-off configuration. The only figures in it are release 1.2's,
+from release run 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 6 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Copying the changed cones from a fresh synthesis of rev B cannot fit
+       the spares. About 185 registers' cones come out re-optimized, with
+       other Vt flavours, xp33 cells and clock gates, and the top has 160
+       logic spares and no clock gate among them.
+     - high
+     - The metal patch is written against release 1.2's nets with spare
+       masters only. Rev B's own synthesis stays the reference for
+       equivalence.
+     - Sign-off ``equiv`` (the patched netlist against rev B's synthesis)
+       and ``rtl`` (against rev B's RTL). Sign-off ``frozen``, with no cell
+       added, removed, moved or resized. The ECO stage's mapping, shown to
+       fail once on a cell type with no spare in reach.
+   * - C2
+     - Gating at the merge inputs puts the enable in the arbiter's
+       valid-to-ready loop, about 140 to 220 ps more on it.
+     - high
+     - The drop sits at the partition end of each spike bus, ahead of the
+       first spine stage, with one local gate on each path.
+     - Sign-off ``slack`` of the patched top at SS and FF in both modes. The
+       change's run record lists the worst link and write paths before and
+       after. In release 1.2 (release run 5, SS, sign-off parasitics) the
+       valid link from each partition's ``spk_valid`` had at least +513 ps,
+       the ready link to each ``spk_ready`` at least +165 ps (bus 4), and the
+       engine number's write path from the event FIFO +349 ps. Hold at FF
+       had at least +50 ps on the valid links (bus 1) and +115 ps on the
+       ready links.
+   * - C3
+     - A bit hung on a gated clock leaf gets no edge after reset and keeps
+       its power-up value, so an engine that never writes the enable can
+       lose a partition's spikes.
+     - high
+     - Each bit hangs on a ``clk_core`` leaf with no clock gate above it,
+       chosen by a query of the clock tree, named in the ``except`` entry of
+       sign-off's ``frozen`` check, and checked for hold.
+     - Bench run ``spike_enable`` on the patched netlist: a core reset, then
+       a step with every partition spiking and no enable written, and every
+       spike must arrive. Sign-off ``gatesim`` runs it from random register
+       values. The four-state run with the bits unknown at power-up.
+       Sign-off ``slack``, hold at FF.
+   * - C4
+     - The bits are on no scan chain, so in shift they end each load in a
+       state that the pattern does not set, and the captures behind them are
+       unknown.
+     - medium
+     - ``scan_en`` joins the set term, in rev B's RTL and in the metal
+       patch.
+     - The scan-shift bench on the patched top. A four-state run on the
+       patched netlist that shifts and then captures, with the bits at one
+       after the shift. The note on the 8 untested bits in the
+       specification ("Scan of the spike enable").
+
+The review also checked these cases and found each of them closed by the
+rules of rev B:
+
+- All ones passes ``spk_valid`` and ``spk_ready`` unchanged.
+- With every bit 0, ``done`` rises on the partitions' ``step_done`` alone.
+- An engine packet with target 01 is read from the event FIFO like one with
+  target 00.
+- A bit cleared with a spike waiting drains that spike in the next cycle.
+- A core reset sets the bits, and a NoC reset keeps them.
+- Every new hold path has at least two gates.
