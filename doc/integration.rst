@@ -251,6 +251,12 @@ Both clocks shift at 10 ns (100 MHz), so a full load of the longest chain
 takes 6,496 cycles, or 65.0 us. While ``scan_en`` is high the SRAMs are
 disabled and every clock gate is open.
 
+Rev B's spike enable (pawnee-npe specification, "Spike enable") adds eight
+bits on spare flops of the spine clusters, which are on no chain, so the chains above
+are unchanged and scan does not test the bits. The bits are set to ones in
+every core cycle with ``scan_en`` high, so the captures behind them are known,
+and their faults are seen at the spike port in functional test.
+
 The rules at the scan ports are these:
 
 - ``scan_en`` is held low in functional operation.
@@ -276,10 +282,14 @@ to a tie, and its output is open. A change disconnects the inputs it needs
 from their tie and connects the spare's output. The logic cells and ties are
 ``dont_touch``, and the flops are not, so that the tree builder accepts them.
 The flops are on no scan chain and no clock tree, so a flop put to use needs
-its clock from the nearest leaf of the register tree.
+its clock from the nearest leaf of the register tree with no clock gate above
+it. A flop behind a gate gets no edge while the gate is closed and can keep
+its power-up value.
 
 The tables below are written by scripts/spare_table.tcl from each level's
 final database (``make doc-pins``), and list a spare that a change has used.
+Rev B makes the spike enable from spares of the top's spine clusters, so the
+top's table for rev B is written from the patched top's final database.
 
 .. include:: generated/spares_npe_partition.rst
 
