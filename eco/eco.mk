@@ -126,3 +126,9 @@ eco-spares-refusal: $(SE_DIR)/base.txt
 	  $(SE_DIR)/refusal/refusal.log || { tail -5 $(SE_DIR)/refusal/refusal.log; \
 	  echo "CHECK FAILED eco-spares-refusal: the mapping failed without naming the spare and cluster"; exit 1; }
 	@echo "eco-spares-refusal: PASS, the mapping refused the patch and named the spare and its cluster"
+
+# The nets that the patch reads, found on the base's final netlist.
+.PHONY: find-nets-$(SE_NAME)
+find-nets-$(SE_NAME): $(SE_DIR)/base.txt
+	$(PYTHON) eco/spike_enable/find_nets.py $(TOP_DIR)/6_final.v $(wildcard $(TECH_DIR)/lib/asap7sc7p5t_*_SS_*.lib) \
+	  | tee $(SE_DIR)/reports/find_nets.txt
