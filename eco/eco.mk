@@ -110,9 +110,15 @@ final-$(SE_NAME): $(SE_DIR)/6_final.odb
 $(SE_DIR)/5_1_patch.stamp: $(SE_DIR)/base.txt FORCE
 	$(call write_stamp,$(TOP_DIR)/6_final.odb $(TOP_OPENROAD_INPUTS) eco/spike_enable/patch.tcl flow/eco_spares.tcl,$(SPARE_REACH_UM) $(LEAF_REACH_UM) $(LATENCY_WINDOW_PS) $(FORM_PENALTY_UM) $(SE_HELD_LAYERS))
 
+# The flops that the query chose must be those that the change's sign-off
+# lists as joining the clock tree.
 $(SE_DIR)/5_1_patch.odb: $(SE_DIR)/5_1_patch.stamp
 	$(call run_stage,5_1_patch,$(SE_PATCH_ENV) CORNERS=slow INPUT=$(TOP_DIR)/6_final.odb OUTPUT=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco_spares.tcl)
+	@mapped=$$(awk '$$3 ~ /^DFF/ {print $$2}' $(SE_DIR)/reports/eco_patch.map | sort | tr '\n' ' '); \
+	listed=$$($(PYTHON) -c 'import tomllib; print(" ".join(sorted(tomllib.load(open("signoff/$(SE_NAME).toml", "rb"))["frozen"]["except"])))'); \
+	if [ "$$mapped" != "$$listed " ]; then rm -f $@; \
+	  echo "CHECK FAILED patch: the flops mapped ($$mapped) are not those of the frozen except list ($$listed)"; exit 1; fi
 
 # The mapping must refuse a patch that the spares can't serve: eleven muxes at
 # the decoder, where clusters sp2 to sp6 hold ten within reach.
@@ -132,3 +138,27 @@ eco-spares-refusal: $(SE_DIR)/base.txt
 find-nets-$(SE_NAME): $(SE_DIR)/base.txt
 	$(PYTHON) eco/spike_enable/find_nets.py $(TOP_DIR)/6_final.v $(wildcard $(TECH_DIR)/lib/asap7sc7p5t_*_SS_*.lib) \
 	  | tee $(SE_DIR)/reports/find_nets.txt
+
+# FILL AND FINAL
+# The base's fill stays: the fill stage must find no gap, which the frozen
+# check confirms. The final stage writes the database, DEF, netlist and GDS
+# as the base's does.
+fill-$(SE_NAME): $(SE_DIR)/5_3_fill.odb
+.PHONY: fill-$(SE_NAME)
+
+$(SE_DIR)/5_3_fill.stamp: $(SE_DIR)/5_2_route.odb FORCE
+	$(call write_stamp,$< $(TOP_OPENROAD_INPUTS) flow/fill.tcl,)
+
+$(SE_DIR)/5_3_fill.odb: $(SE_DIR)/5_3_fill.stamp
+	$(call run_stage,5_3_fill,$(SE_ENV) CORNERS=slow INPUT=$(SE_DIR)/5_2_route.odb OUTPUT=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/fill.tcl)
+	@grep -h "fill: " $(SE_DIR)/logs/5_3_fill.log
+
+$(SE_DIR)/6_final.stamp: $(SE_DIR)/5_3_fill.odb $(PARTITION_GDS) FORCE
+	$(call write_stamp,$< $(PARTITION_GDS) $(TOP_OPENROAD_INPUTS) flow/final.tcl flow/checks.tcl flow/stream.py,)
+
+$(SE_DIR)/6_final.odb: $(SE_DIR)/6_final.stamp
+	$(call run_stage,6_final,$(SE_ENV) CORNERS="slow typical fast" INPUT=$(SE_DIR)/5_3_fill.odb OUTPUT=$@ \
+	  KLAYOUT=$(KLAYOUT) $(OPENROAD) -no_init -no_splash -exit flow/final.tcl)
+
+$(SE_DIR)/6_final.gds $(SE_DIR)/6_final.v: $(SE_DIR)/6_final.odb

@@ -1,14 +1,19 @@
 # HAND-OFF VIEWS
 # Views of both levels for their users, built from the final databases and
 # the sign-off outputs into $(HANDOFF_DIR). Included after flow/top.mk, whose
-# partition views and settings it uses.
+# partition views and settings it uses. The top's views are those of rev B,
+# release 1.2's layout with the spike enable made in metal; HANDOFF_TOP=base
+# gives release 1.2's own.
 HANDOFF_DIR := $(LEVEL_ROOT)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LEVELS := npe_partition pawnee_npe
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+HANDOFF_TOP ?= spike_enable
+HANDOFF_SRC_npe_partition := $(LEVEL_ROOT)/npe_partition
+HANDOFF_SRC_pawnee_npe := $(if $(filter base,$(HANDOFF_TOP)),$(TOP_DIR),$(LEVEL_ROOT)/pawnee_npe_spike_enable)
 SIGNOFF_OUT_npe_partition ?= build/signoff/npe_partition
-SIGNOFF_OUT_pawnee_npe ?= build/signoff/pawnee_npe
+SIGNOFF_OUT_pawnee_npe ?= $(if $(filter base,$(HANDOFF_TOP)),build/signoff/pawnee_npe,build/signoff/pawnee_npe_spike_enable)
 HANDOFF_KIT_MACROS = $(call json_field,designs/npe_partition.json,macros)
 
 HANDOFF_ENV_npe_partition = TECH_SETUP=$(TECH_SETUP)
@@ -40,13 +45,13 @@ define handoff_level
 $(HANDOFF_WORK)/$(1).signoff.stamp: FORCE
 	$$(call write_stamp,$(SIGNOFF_OUT_$(1))/report.json,$(SIGNOFF_OUT_$(1)))
 
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(LEVEL_ROOT)/$(1)/6_final.gds
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_SRC_$(1))/6_final.gds
 	$$(handoff_copy)
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(LEVEL_ROOT)/$(1)/6_final.v
+$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_SRC_$(1))/6_final.v
 	$$(handoff_copy)
 
-$(HANDOFF_DIR)/$(1)/$(1).pg.v: $(LEVEL_ROOT)/$(1)/6_final.odb flow/handoff_views.tcl $(HANDOFF_TECH_$(1))
+$(HANDOFF_DIR)/$(1)/$(1).pg.v: $(HANDOFF_SRC_$(1))/6_final.odb flow/handoff_views.tcl $(HANDOFF_TECH_$(1))
 	@mkdir -p $$(@D)
 	$$(call handoff_run,$(1)_netlist,$(HANDOFF_ENV_$(1)) LEVEL=$(1) VIEW=netlist INPUT=$$< OUTPUT=$$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/handoff_views.tcl)
@@ -69,7 +74,7 @@ endef
 # A mode at a corner: written with every budget resolved, then timed alone
 # against the slacks of the mode's own constraints.
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(LEVEL_ROOT)/$(1)/6_final.odb $(SIGNOFF_OUT_$(1))/parasitics/$(3).spef \
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_SRC_$(1))/6_final.odb $(SIGNOFF_OUT_$(1))/parasitics/$(3).spef \
   $(HANDOFF_WORK)/$(1).signoff.stamp constraints/$(1)_$(2).sdc constraints/$(1).sdc /opt/signoff/sdc.tcl \
   flow/handoff_sdc.tcl $(HANDOFF_TECH_$(1))
 	@mkdir -p $$(@D)
@@ -104,12 +109,12 @@ $(HANDOFF_DIR)/npe_partition/npe_partition_FF.lib: $(ABSTRACT_DIR)/npe_partition
 
 # TOP LEF AND LIBERTY
 # Each corner in a session of its own, on sign-off's extraction.
-$(HANDOFF_DIR)/pawnee_npe/pawnee_npe.lef: $(TOP_DIR)/6_final.odb flow/handoff_views.tcl $(HANDOFF_TECH_pawnee_npe)
+$(HANDOFF_DIR)/pawnee_npe/pawnee_npe.lef: $(HANDOFF_SRC_pawnee_npe)/6_final.odb flow/handoff_views.tcl $(HANDOFF_TECH_pawnee_npe)
 	@mkdir -p $(@D)
 	$(call handoff_run,pawnee_npe_lef,$(HANDOFF_ENV_pawnee_npe) LEVEL=pawnee_npe VIEW=lef INPUT=$< OUTPUT=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/handoff_views.tcl)
 
-$(HANDOFF_DIR)/pawnee_npe/pawnee_npe_%.lib: $(TOP_DIR)/6_final.odb $(SIGNOFF_OUT_pawnee_npe)/parasitics/%.spef \
+$(HANDOFF_DIR)/pawnee_npe/pawnee_npe_%.lib: $(HANDOFF_SRC_pawnee_npe)/6_final.odb $(SIGNOFF_OUT_pawnee_npe)/parasitics/%.spef \
   $(HANDOFF_WORK)/pawnee_npe.signoff.stamp constraints/pawnee_npe.sdc /opt/signoff/sdc.tcl flow/handoff_views.tcl \
   $(HANDOFF_TECH_pawnee_npe)
 	@mkdir -p $(@D)
@@ -119,7 +124,7 @@ $(HANDOFF_DIR)/pawnee_npe/pawnee_npe_%.lib: $(TOP_DIR)/6_final.odb $(SIGNOFF_OUT
 
 # MERGED LAYOUT
 $(HANDOFF_WORK)/gds.txt: $(HANDOFF_DIR)/npe_partition/npe_partition.gds $(HANDOFF_DIR)/pawnee_npe/pawnee_npe.gds \
-  $(TOP_DIR)/6_final.def flow/handoff_gds.py
+  $(HANDOFF_SRC_pawnee_npe)/6_final.def flow/handoff_gds.py
 	$(call handoff_run,gds,$(KLAYOUT) -zz -rd partition_gds=$(word 1,$^) -rd top_gds=$(word 2,$^) \
 	  -rd top_def=$(word 3,$^) -rd "empty_ok=$(HANDOFF_KIT_MACROS)" -rd report=$@ -r flow/handoff_gds.py)
 

@@ -7,9 +7,11 @@ SIGNOFF_CHECKS_DIR := build/checks/signoff
 SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 SIGNOFF_TECH := $(or $(TECH_SETUP),build/tech/tech.tcl)
 SIGNOFF_JOBS ?= 8
+SE := pawnee_npe_spike_enable
 SIGNOFF_STEPS := build-npe_partition correlation margins build-pawnee_npe run-npe_partition run-pawnee_npe \
   scan-npe_partition scan-pawnee_npe xcheck vt-npe_partition vt-pawnee_npe utilization \
-  flat-timing ir-total clock-tree
+  flat-timing ir-total clock-tree \
+  build-$(SE) eco-spares-refusal run-$(SE) scan-$(SE) xcheck-$(SE) vt-$(SE) flat-timing-$(SE) ir-total-$(SE) clock-tree-$(SE)
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -61,9 +63,18 @@ signoff-build-pawnee_npe:
 	@test -f build/pawnee_npe/6_final.gds || { echo "build pawnee_npe: FAIL, no build/pawnee_npe/6_final.gds"; exit 1; }
 	@echo "build pawnee_npe: PASS, build/pawnee_npe/6_final.gds"
 
+# The spike enable change, on the base just built.
+signoff-build-$(SE):
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) final-$(SE)
+	@test -f build/$(SE)/6_final.gds || { echo "build $(SE): FAIL, no build/$(SE)/6_final.gds"; exit 1; }
+	@echo "build $(SE): PASS, build/$(SE)/6_final.gds"
+
+signoff-eco-spares-refusal:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory eco-spares-refusal
+
 # SIGN-OFF COMMAND
 # SIGNOFF OPEN exits 0, so the verdict line is what counts.
-signoff-run-npe_partition signoff-run-pawnee_npe: signoff-run-%:
+signoff-run-npe_partition signoff-run-pawnee_npe signoff-run-$(SE): signoff-run-%:
 	@mkdir -p $(SIGNOFF_CHECKS_DIR)
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_CHECKS_DIR)/$*.verdict
 	@tail -n 1 $(SIGNOFF_CHECKS_DIR)/$*.verdict | grep -q '^SIGNOFF PASS'
@@ -79,6 +90,28 @@ signoff-scan-pawnee_npe:
 
 signoff-xcheck:
 	bash scripts/xcheck.sh
+
+signoff-scan-$(SE):
+	TECH_SETUP=$(SIGNOFF_TECH) LEVEL=pawnee_npe INPUT=build/signoff/$(SE)/layout/final.v \
+	  PARTITION_INPUT=build/signoff/npe_partition/layout/final.v SCAN_DIR=build/checks/scan/$(SE) bash scripts/scan_shift.sh
+
+signoff-xcheck-$(SE):
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory revb-src
+	RTL_DIR=build/$(SE)/src/rtl XCHECK_DIR=build/checks/xcheck_$(SE) bash scripts/xcheck.sh
+
+signoff-vt-$(SE):
+	LEVEL=pawnee_npe INPUT=build/$(SE)/6_final.odb openroad -exit -no_splash scripts/vt_mix.tcl
+
+signoff-flat-timing-$(SE):
+	TECH_SETUP=$(SIGNOFF_TECH) TOP_OUT=build/signoff/$(SE) FLAT_DIR=build/checks/flat_timing_$(SE) \
+	  sta -no_splash -exit scripts/flat_timing.tcl
+
+signoff-ir-total-$(SE):
+	python3 scripts/ir_total.py --partition build/signoff/npe_partition/report.json --top build/signoff/$(SE)/report.json
+
+signoff-clock-tree-$(SE):
+	TECH_SETUP=$(SIGNOFF_TECH) LEVELS=pawnee_npe TOP_OUT=build/signoff/$(SE) TREE_DIR=build/checks/clock_tree_$(SE) \
+	  openroad -exit -no_splash scripts/clock_tree.tcl
 
 signoff-vt-npe_partition signoff-vt-pawnee_npe: signoff-vt-%:
 	LEVEL=$* INPUT=build/$*/6_final.odb openroad -exit -no_splash scripts/vt_mix.tcl
