@@ -134,6 +134,7 @@ def main():
     macro_frame = canvas.layer("#3a3f47", "#3a3f47", width=2, solid=False)
     pin_layer = canvas.layer("#d62728")
     spare_layer = canvas.layer("#17a34a")
+    used_layer = canvas.layer("#d6249f")
     die_layer = canvas.layer("#000000", "#000000", width=2, solid=False)
     ink = canvas.layer("#111111")
     tile = data["tile_um"]
@@ -175,6 +176,10 @@ def main():
                 centre_x = left + (sx0 + sx1) / 2 - x0
                 centre_y = bottom + (sy0 + sy1) / 2 - y0
                 canvas.box(spare_layer, centre_x - mark, centre_y - mark, centre_x + mark, centre_y + mark)
+            for sx0, sy0, sx1, sy1 in data.get("used_spares", []):
+                centre_x = left + (sx0 + sx1) / 2 - x0
+                centre_y = bottom + (sy0 + sy1) / 2 - y0
+                canvas.box(used_layer, centre_x - mark, centre_y - mark, centre_x + mark, centre_y + mark)
 
         # PINS
         if kind == "placement":
@@ -212,7 +217,12 @@ def main():
             canvas.box(pin_layer, notes_x, notes_y - swatch / 4, notes_x + swatch / 2, notes_y + swatch / 4)
             notes_x += swatch + canvas.text(ink, "signal pin", notes_x + swatch, notes_y, text_height) + 1.5 * swatch
             canvas.box(spare_layer, notes_x, notes_y - swatch / 4, notes_x + swatch / 2, notes_y + swatch / 4)
-            canvas.text(ink, f"spare cell ({len(data['spares'])})", notes_x + swatch, notes_y, text_height)
+            notes_x += swatch + canvas.text(ink, f"spare cell ({len(data['spares'])})", notes_x + swatch, notes_y,
+                                            text_height) + 1.5 * swatch
+            if data.get("used_spares"):
+                canvas.box(used_layer, notes_x, notes_y - swatch / 4, notes_x + swatch / 2, notes_y + swatch / 4)
+                canvas.text(ink, f"spare cell in use ({len(data['used_spares'])})", notes_x + swatch, notes_y,
+                            text_height)
 
     view = db.DBox(0, 0, total_width, total_height)
     canvas.save(args.output, view, args.width, int(round(args.width * total_height / total_width)))

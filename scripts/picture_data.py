@@ -111,11 +111,32 @@ wire_share = [[round(max(wires.get(layer.getName(), empty)[row][column] * layer.
                for column in range(columns)] for row in range(rows)]
 
 # SPARE CELLS
+# A spare is used once an input has left its tie or its output drives a net
+# with a load, as scripts/spare_table.tcl counts them.
+def spare_used(inst):
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if iterm.isOutputSignal():
+            if net is not None and len(net.getITerms()) > 1:
+                return True
+        elif net is None or not net.getName().startswith("spare_"):
+            return True
+    return False
+
+
 spares = []
+used_spares = []
 for inst in block.getInsts():
     if inst.getName().startswith("spare_") and inst.isPlaced():
         box = inst.getBBox()
-        spares.append([um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())])
+        entry = [um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())]
+        kind = inst.getName().split("_")[2]
+        if kind not in ("tielo", "tiehi") and spare_used(inst):
+            used_spares.append(entry)
+        else:
+            spares.append(entry)
 
 # PINS
 pins = []
@@ -137,6 +158,7 @@ summary = {
     "macros": sorted(macros, key=lambda macro: macro["name"]),
     "pins": sorted(pins),
     "spares": sorted(spares),
+    "used_spares": sorted(used_spares),
     "cells": cell_share,
     "wires": wire_share,
 }
@@ -144,6 +166,6 @@ with open(output_path + ".tmp", "w") as handle:
     json.dump(summary, handle, separators=(",", ":"))
 os.replace(output_path + ".tmp", output_path)
 peak = max(map(max, wire_share))
-print(f"picture_data {summary['design']}: {placed} cells, {len(spares)} spares, {segments} wire segments on "
+print(f"picture_data {summary['design']}: {placed} cells, {len(spares)} free and {len(used_spares)} used spares, {segments} wire segments on "
       f"{summary['layers'][0]} to {summary['layers'][-1]}, {columns} x {rows} tiles of {um(tile)} um, "
       f"peak track use {100 * peak:.0f}%")
