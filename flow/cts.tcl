@@ -143,7 +143,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -format full_clock_expanded > $reports/cts_setup.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded > $reports/cts_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.txt
+report_drive_violations $reports/cts_drv.txt
 write_endpoint_slack $reports/cts_endpoints.txt
 write_endpoint_slack $reports/cts_hold_endpoints.txt min
 sta::redirect_file_begin $reports/cts_cells.txt

@@ -91,15 +91,43 @@ if {[info exists ::env(ECO_RESUME)]} {
 # them, and they kept an ECO route from converging. A kept wire therefore
 # loses the rule before each route. Its geometry, which passes the
 # technology's own spacing, stays as it is, and a stripped net keeps the rule
-# for its new wire.
+# for its new wire. The rules taken off are listed, also across a resumed
+# session, and put back once the route has ended.
 proc release_kept_rules {} {
   set count 0
+  set listing [open ${::prefix}_rules.txt a]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      puts $listing "[$net getName] [$rule getName]"
       $net setNonDefaultRule NULL
       incr count
     }
   }
+  close $listing
+  return $count
+}
+
+proc restore_kept_rules {} {
+  set block [ord::get_db_block]
+  set count 0
+  if {![file exists ${::prefix}_rules.txt]} {
+    return 0
+  }
+  set listing [open ${::prefix}_rules.txt]
+  foreach line [split [read $listing] \n] {
+    if {![regexp {^(\S+) (\S+)$} $line -> name rule_name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    set rule [$block findNonDefaultRule $rule_name]
+    if {$net eq "NULL" || $rule eq "NULL"} {
+      error "eco: cannot put the rule $rule_name back on $name"
+    }
+    $net setNonDefaultRule $rule
+    incr count
+  }
+  close $listing
   return $count
 }
 
@@ -215,5 +243,6 @@ if {$violations} {
   puts "CHECK FAILED eco: route ended with $violations router violations after $retries retries"
   exit 1
 }
+utl::report "eco: non-default rule put back on [restore_kept_rules] kept nets"
 global_connect
 write_stage $::env(ROUND_OUTPUT)

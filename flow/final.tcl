@@ -41,7 +41,7 @@ foreach corner $::env(CORNERS) {
     -format full_clock_expanded > $reports/final_hold_$corner.txt
   report_clock_skew -scenes $corner > $reports/final_skew_$corner.txt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_drv.txt
+report_drive_violations $reports/final_drv.txt
 
 # CLOCK PIN SLEW
 # The worst transition at a register's clock pin by corner, macros aside.

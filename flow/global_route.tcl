@@ -99,7 +99,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -format full_clock_expanded > $reports/grt_setup.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded > $reports/grt_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_drv.txt
+report_drive_violations $reports/grt_drv.txt
 
 # ENDPOINT SLACK
 # The routed level is held to these figures by the correlation run.

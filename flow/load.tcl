@@ -50,3 +50,22 @@ proc write_stage {path} {
   write_db $path.tmp
   file rename -force $path.tmp $path
 }
+
+# Pins over their slew, capacitance or fanout limit, taken from the full list
+# of each check: its -violators form leaves out partition outputs that the
+# full list marks VIOLATED.
+proc report_drive_violations {path} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -max_count 100000000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set file [open $path w]
+  set count 0
+  foreach line [split $text \n] {
+    if {[string match *VIOLATED* $line]} {
+      puts $file $line
+      incr count
+    }
+  }
+  puts $file "pins over: $count"
+  close $file
+}

@@ -25,7 +25,7 @@ report_worst_slack -max
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -format full_clock_expanded > $reports/place_setup.txt
 report_checks -path_delay min -group_path_count 5 > $reports/place_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.txt
+report_drive_violations $reports/place_drv.txt
 write_endpoint_slack $reports/place_endpoints.txt
 sta::redirect_file_begin $reports/place_cells.txt
 report_cell_usage -verbose
