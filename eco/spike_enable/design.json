@@ -66,7 +66,7 @@
       "+test=reset_noc +seed=8",
       "+test=reset_both +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11",
+      "+test=spike_enable +seed=11",
       "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
