@@ -140,7 +140,7 @@ index 1ebee33..dc12d8d 100644
  
      function void sweep_neuron(int p, int n, int s);
 diff --git a/tb/pawnee_npe_tb.sv b/tb/pawnee_npe_tb.sv
-index 95dc5f2..c02d292 100644
+index 95dc5f2..39d208b 100644
 --- a/tb/pawnee_npe_tb.sv
 +++ b/tb/pawnee_npe_tb.sv
 @@ -229,6 +229,18 @@ module pawnee_npe_tb;
@@ -202,7 +202,7 @@ index 95dc5f2..c02d292 100644
    endtask
  
    task automatic test_corners();
-@@ -2526,17 +2544,23 @@ module pawnee_npe_tb;
+@@ -2526,19 +2544,25 @@ module pawnee_npe_tb;
        step_in_noc_reset();
    endtask
  
@@ -229,8 +229,11 @@ index 95dc5f2..c02d292 100644
 +    set_spike_enable(enable);
 +    expected = core ? 8'hFF : enable;
  
-     // weightless events and a wait take it out of the doubt window of the pulse
+-    // weightless events and a wait take it out of the doubt window of the pulse
++    // weightless events and a wait take them out of the doubt window of the pulse
      for (int i = 0; i < DOUBT_PACKETS + 4; i++)
+       send_event(random_below(PARTITIONS), random_below(NEURONS), 1, 0, 0);
+     wait_port_idle();
 @@ -2557,13 +2581,25 @@ module pawnee_npe_tb;
        send_event(p, 240 + p, 1, 0, WEIGHT);
      wait_port_idle();
