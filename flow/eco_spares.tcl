@@ -524,16 +524,37 @@ foreach inst [dict values $placed] {
 }
 
 # WIRES
-# Every net whose pins changed is routed again, whole.
+# Every net whose pins changed is routed again, whole. A spare tie whose
+# inputs have all moved is left with no load, and its net goes, so that the
+# tie stands as unused spares do, with its output open.
 set file [open $prefix.nets w]
+set emptied {}
 foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {![string match spare_sp*_lo* $name]} {
+      fail "net $name is left with fewer than two pins"
+    }
+    set held_flag [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      set tie [$iterm getInst]
+      set tie_flag [$tie isDoNotTouch]
+      $tie setDoNotTouch 0
+      $iterm disconnect
+      $tie setDoNotTouch $tie_flag
+    }
+    odb::dbNet_destroy $net
+    lappend emptied $name
+    continue
+  }
   puts $file $name
 }
 close $file
+utl::report "eco_patch: [llength $emptied] spare tie nets left without a load and removed: [join $emptied { }]"
 
 # RECORD
 set file [open $prefix.map w]
@@ -550,5 +571,5 @@ foreach gate $patch_gates {
 }
 close $file
 puts [exec cat $prefix.map]
-utl::report "eco_patch: [dict size $placed] spares used, [dict size $touched] nets to route, $cells_before cells before and after"
+utl::report "eco_patch: [dict size $placed] spares used, [expr {[dict size $touched] - [llength $emptied]}] nets to route, $cells_before cells before and after"
 write_stage $::env(OUTPUT)
