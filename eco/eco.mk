@@ -162,3 +162,25 @@ $(SE_DIR)/6_final.odb: $(SE_DIR)/6_final.stamp
 	  KLAYOUT=$(KLAYOUT) $(OPENROAD) -no_init -no_splash -exit flow/final.tcl)
 
 $(SE_DIR)/6_final.gds $(SE_DIR)/6_final.v: $(SE_DIR)/6_final.odb
+
+# PATHS OF THE CHANGE
+# The worst link and write paths on the base and on the patched top, at the
+# slow corner for setup and the fast one for hold, on each one's sign-off
+# extraction.
+SE_BITS = $(shell $(PYTHON) -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/$(SE_NAME).toml", "rb"))["frozen"]["except"]))')
+
+.PHONY: paths-$(SE_NAME)
+paths-$(SE_NAME):
+	@mkdir -p $(SE_DIR)/reports
+	@for corner in slow fast; do \
+	  spef=$$(case $$corner in slow) echo SS ;; fast) echo FF ;; esac); \
+	  $(SE_ENV) LEVEL_DIR=$(SE_DIR)/paths CORNERS=$$corner INPUT=$(TOP_DIR)/6_final.odb \
+	    SPEF=build/signoff/pawnee_npe/parasitics/$$spef.spef BITS="" OUTPUT=$(SE_DIR)/reports/paths_base_$$spef.txt \
+	    $(OPENROAD) -no_init -no_splash -exit eco/spike_enable/paths.tcl > $(SE_DIR)/reports/paths_base_$$spef.log 2>&1 \
+	    || { tail -5 $(SE_DIR)/reports/paths_base_$$spef.log; exit 1; }; \
+	  $(SE_ENV) LEVEL_DIR=$(SE_DIR)/paths CORNERS=$$corner INPUT=$(SE_DIR)/6_final.odb \
+	    SPEF=build/signoff/$(SE_NAME)/parasitics/$$spef.spef BITS="$(SE_BITS)" OUTPUT=$(SE_DIR)/reports/paths_patched_$$spef.txt \
+	    $(OPENROAD) -no_init -no_splash -exit eco/spike_enable/paths.tcl > $(SE_DIR)/reports/paths_patched_$$spef.log 2>&1 \
+	    || { tail -5 $(SE_DIR)/reports/paths_patched_$$spef.log; exit 1; }; \
+	done
+	@echo "paths: PASS, $(SE_DIR)/reports/paths_{base,patched}_{SS,FF}.txt"

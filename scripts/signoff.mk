@@ -11,7 +11,7 @@ SE := pawnee_npe_spike_enable
 SIGNOFF_STEPS := build-npe_partition correlation margins build-pawnee_npe run-npe_partition run-pawnee_npe \
   scan-npe_partition scan-pawnee_npe xcheck vt-npe_partition vt-pawnee_npe utilization \
   flat-timing ir-total clock-tree \
-  build-$(SE) eco-spares-refusal run-$(SE) scan-$(SE) xcheck-$(SE) vt-$(SE) flat-timing-$(SE) ir-total-$(SE) clock-tree-$(SE)
+  build-$(SE) eco-spares-refusal run-$(SE) paths-$(SE) scan-$(SE) xcheck-$(SE) vt-$(SE) flat-timing-$(SE) ir-total-$(SE) clock-tree-$(SE)
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -71,6 +71,9 @@ signoff-build-$(SE):
 
 signoff-eco-spares-refusal:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory eco-spares-refusal
+
+signoff-paths-$(SE):
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory paths-$(SE)
 
 # SIGN-OFF COMMAND
 # SIGNOFF OPEN exits 0, so the verdict line is what counts.
