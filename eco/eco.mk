@@ -139,6 +139,19 @@ find-nets-$(SE_NAME): $(SE_DIR)/base.txt
 	$(PYTHON) eco/spike_enable/find_nets.py $(TOP_DIR)/6_final.v $(wildcard $(TECH_DIR)/lib/asap7sc7p5t_*_SS_*.lib) \
 	  | tee $(SE_DIR)/reports/find_nets.txt
 
+# HELD ROUTE
+# Only the nets that the patch changed are routed, on SE_ROUTE_LAYERS, with
+# every other wire held as special wiring in a scratch session, and their
+# wires are written back into the patched database.
+$(SE_DIR)/5_2_route.stamp: $(SE_DIR)/5_1_patch.odb FORCE
+	$(call write_stamp,$< $(SE_DIR)/reports/eco_patch.nets $(TOP_OPENROAD_INPUTS) flow/eco_route_held.py flow/eco_route_scratch.py flow/net_connect.py,$(SE_ROUTE_LAYERS) $(ROUTE_ITERATIONS))
+
+$(SE_DIR)/5_2_route.odb: $(SE_DIR)/5_2_route.stamp
+	$(call run_stage,5_2_route,$(SE_ENV) CORNERS=slow INPUT=$(SE_DIR)/5_1_patch.odb HELD_NETS=$(SE_DIR)/reports/eco_patch.nets \
+	  HELD_LAYERS="$(SE_ROUTE_LAYERS)" OUTPUT=$@ ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) OPENROAD=$(OPENROAD) \
+	  $(OPENROAD) -python -no_init -no_splash -exit flow/eco_route_held.py)
+	@cat $(SE_DIR)/reports/route_held_summary.txt
+
 # FILL AND FINAL
 # The base's fill stays: the fill stage must find no gap, which the frozen
 # check confirms. The final stage writes the database, DEF, netlist and GDS
