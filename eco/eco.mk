@@ -88,11 +88,11 @@ $(SE_DIR)/base.txt: $(TOP_DIR)/6_final.odb eco/spike_enable/base.sha256
 # PATCH
 # The patch is mapped onto the base's free spares and connected in metal.
 # A spare must lie within SPARE_REACH_UM of the point its gate is placed
-# near, and a flop within LEAF_REACH_UM of its clock leaf, whose latency on
+# near, and a flop within LEAF_REACH_UM of its clock leaf's driver, whose latency on
 # placement estimates lies within LATENCY_WINDOW_PS of the clock of its
 # bus's first spine stage. No changed net may have wires on SE_HELD_LAYERS.
 SPARE_REACH_UM ?= 150
-LEAF_REACH_UM ?= 30
+LEAF_REACH_UM ?= 50
 LATENCY_WINDOW_PS ?= 25
 FORM_PENALTY_UM ?= 10
 SE_HELD_LAYERS ?= M6 M7 M8 M9

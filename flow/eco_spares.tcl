@@ -120,7 +120,9 @@ dict for {kind insts} $free {
 # A leaf qualifies when its flops are clocked through buffers and inverters
 # alone from clk_core, with no clock gate on the way, so that a flop hung on it
 # sees every edge after reset, and when none of its wires lies on a held
-# layer, since it is routed again with its new flop.
+# layer, since it is routed again with its new flop. A flop joins a leaf
+# whose driver lies within reach: a branch from the far end of a leaf put
+# 70.5 ps of slew on the clock pin, against 60 ps.
 set clock_port [$block findBTerm clk_core]
 if {$clock_port eq "NULL"} {
   fail "no port clk_core"
@@ -158,16 +160,20 @@ proc ungated {net} {
 # of the register tree from one on a partition trunk.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-set leaf_sinks {}
+set leaf_drivers {}
+set leaf_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set sinks {}
+  set sinks 0
   set latency 0.0
   set leaf 1
+  set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      set driver [list $x $y]
       continue
     }
     set master [[$iterm getInst] getMaster]
@@ -175,24 +181,21 @@ foreach net [$block getNets] {
       set leaf 0
       break
     }
-    lassign [$iterm getAvgXY] ok x y
-    lappend sinks [list $x $y]
+    incr sinks
     set latency [expr {$latency + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
   }
-  if {$leaf && [llength $sinks] && [ungated $net] && ![on_held_layers $net]} {
-    set latency [expr {$latency / [llength $sinks]}]
-    foreach sink $sinks {
-      lappend leaf_sinks [list $net $sink $latency]
-    }
+  if {$leaf && $sinks && $driver ne "" && [ungated $net] && ![on_held_layers $net]} {
+    lappend leaf_drivers [list $net $driver [expr {$latency / $sinks}]]
+    incr leaf_count $sinks
   }
 }
-utl::report "eco_patch: [llength $leaf_sinks] flops on ungated clk_core leaves"
+utl::report "eco_patch: [llength $leaf_drivers] ungated clk_core register leaves below the held layers, with $leaf_count flops"
 
 proc nearest_leaf {point reference} {
-  global leaf_sinks latency_window
+  global leaf_drivers latency_window
   set best ""
   set best_distance 1e12
-  foreach entry $leaf_sinks {
+  foreach entry $leaf_drivers {
     lassign $entry net sink latency
     if {abs($latency - $reference) > $latency_window} {
       continue
@@ -233,9 +236,10 @@ proc anchor_point {anchor} {
 }
 
 # FLOPS
-# Each bit takes the free flop nearest its bus among those within reach of an
-# ungated leaf whose latency matches the clock of the bus's first spine
-# stage, which its link gates feed. Bits are placed in order of distance.
+# Each bit takes the free flop nearest its bus among those within reach of
+# the driver of an ungated leaf whose latency matches the clock of the bus's
+# first spine stage, which its link gates feed. Bits are placed in order of
+# distance.
 set flop_gates [lmap gate $patch_gates {expr {[lindex $gate 1] eq "flop" ? $gate : [continue]}}]
 set pairs {}
 foreach gate $flop_gates {
@@ -266,7 +270,7 @@ foreach pair [lsort -real -index 0 $pairs] {
 }
 foreach gate $flop_gates {
   if {![dict exists $placed [lindex $gate 0]]} {
-    fail "no free flop within [um $leaf_reach] um of an ungated clk_core leaf for [lindex $gate 0]"
+    fail "no free flop within [um $leaf_reach] um of the driver of an ungated clk_core leaf for [lindex $gate 0]"
   }
 }
 dict set free flop [lmap inst [dict get $free flop] {expr {[lsearch -exact [dict values $placed] $inst] >= 0 ? [continue] : $inst}}]
@@ -277,12 +281,13 @@ dict set free flop [lmap inst [dict get $free flop] {expr {[lsearch -exact [dict
 # Pins of a spare that neither names stay on their ties, low, so that an
 # AO22 with its second pair low is an AND, and an XNOR with one input low or
 # an XOR with one input high an inverter. A mux takes its inputs inverted (D1 when S is high, else D0, and
-# S_N is S inverted) and gives its output true. Functions with the fewest
-# forms are mapped first. A form further
+# S_N is S inverted) and gives its output true. Gates are mapped in the
+# patch's order. A form further
 # down the list counts as FORM_PENALTY_UM further away, so that a cluster
 # serves a function with its own cell of that kind before another's.
 set forms {
   inv   {{inv {A A Y Y}} {inv4 {A A Y Y}} {xnor2 {A A Y Y}} {xor2 {A A Y Y} {B}}}
+  buf   {{buf4 {A A Y Y}} {buf {A A Y Y}} {xor2 {A A Y Y}} {and2 {A A Y Y} {B}} {or2 {A A Y Y}}}
   nand2 {{nand2 {A A B B Y Y}} {oai22 {A A1 B B1 Y Y}} {aoi22 {A A1 B A2 Y Y}}}
   nor2  {{nor2 {A A B B Y Y}} {aoi22 {A A1 B B1 Y Y} {A2 B2}} {oai22 {A A1 B A2 Y Y} {B1 B2}}}
   and2  {{and2 {A A B B Y Y}} {mux {A A1 B A2 Y Y}}}
@@ -295,10 +300,9 @@ foreach gate $logic_gates {
     fail "gate [lindex $gate 0] has the function [lindex $gate 1], which no spare serves"
   }
 }
-set order [lsort -integer -stride 2 -index 0 [concat {*}[lmap gate $logic_gates {list [llength [dict get $forms [lindex $gate 1]]] $gate}]]]
 set pin_map [dict create]
 set tied_high [dict create]
-foreach {count gate} $order {
+foreach gate $logic_gates {
   lassign $gate name function anchor connections
   set point [anchor_point $anchor]
   set best ""
@@ -565,7 +569,7 @@ foreach gate $patch_gates {
   set line [format "%-14s %-24s %-10s %8s" $name [$inst getName] [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}] [um [distance [anchor_point $anchor] [inst_point $inst]]]]
   if {$function eq "flop"} {
     lassign [dict get $flop_leaf $name] leaf leaf_distance
-    append line "  clock [$leaf getName], [um $leaf_distance] um from its nearest flop"
+    append line "  clock [$leaf getName], [um $leaf_distance] um from its driver"
   }
   puts $file $line
 }

@@ -12,46 +12,66 @@
 #   _04834_  not (head_valid and not step_due)
 #   _04808_  type bit 63 or bit 62        _04807_  not bit 62
 #   _04818_  not target bit 57            _04936_  target bit 56
-#   net3076 _05176_ net3077 _05166_ _05161_ _05156_  head_data[0] to [5], inverted
+#   _05181_ _05176_ _05171_ _05166_ _05161_ _05156_  head_data[0] to [5], inverted
 #   _05148_ _05149_ _05150_  head_data[6] from entries 1 2, 0 4 7 and 3 5 6
 #   _05146_ _05143_ _05142_  head_data[7] from entries 1 2 5 6, 0 4 and 3 7
 #   _05192_  core_reset, the root of its buffer tree
 
+# DATA BITS
+# The head mux drives its bits from xp33 cells. Each bit is taken from the
+# nearest buffered copy of its net, and bit 3, which has none, through a
+# spare buffer beside its source. Bits 6 and 7 have no single net, so each is
+# the OR of its three partial terms, made inverted beside the mux. These
+# gates are mapped first, so that the cluster beside the mux serves them.
+set patch_data {
+  {data3      buf  {net _05166_} {A _05166_ Y se_data_n3}}
+  {data6_low  or2  {net _05148_} {A _05148_ B _05149_ Y se_data6_low}}
+  {data6      nor2 {net _05150_} {A se_data6_low B _05150_ Y se_data_n6}}
+  {data7_low  or2  {net _05146_} {A _05146_ B _05143_ Y se_data7_low}}
+  {data7      nor2 {net _05142_} {A se_data7_low B _05142_ Y se_data_n7}}
+}
+set data_n [list {tree _05181_} {tree _05176_} {tree _05171_} se_data_n3 {tree _05161_} {tree _05156_} se_data_n6 se_data_n7]
+
 # WRITE DECODE
-# An engine packet with target 01, taken while no step is due.
+# An engine packet with target 01, taken while no step is due. The write
+# runs to the four clusters of the bits through a buffer.
 set patch_decode {
-  {type_check   and2 {net _04808_} {A _04808_ B _04807_ Y se_type}}
-  {target_check and2 {net _04818_} {A _04818_ B _04936_ Y se_target}}
+  {type_check   and2 {net _04808_} {A {tree _04808_} B {tree _04807_} Y se_type}}
+  {target_check and2 {net _04818_} {A {tree _04818_} B _04936_ Y se_target}}
   {packet_check and2 {net _04834_} {A se_type B se_target Y se_packet}}
   {packet_inv   inv  {net _04834_} {A se_packet Y se_packet_n}}
-  {write        nor2 {net _04834_} {A se_packet_n B _04834_ Y se_write}}
-  {write_inv    inv  {net _04834_} {A se_write Y se_write_n}}
-  {set          nor2 {net _05192_} {A {tree _05192_} B {tree scan_en} Y se_set_n}}
+  {write        nor2 {net _04834_} {A se_packet_n B _04834_ Y se_write_raw}}
+  {write_buf    buf  {net _04834_} {A se_write_raw Y se_write}}
 }
-
-# DATA BITS 6 AND 7
-# The head mux has no single net for these bits, so each is the OR of its
-# three partial terms, made here inverted.
-set patch_data {
-  {data6_low or2  {net _05148_} {A _05148_ B _05149_ Y se_data6_low}}
-  {data6     nor2 {net _05148_} {A se_data6_low B _05150_ Y se_data_n6}}
-  {data7_low or2  {net _05146_} {A _05146_ B _05143_ Y se_data7_low}}
-  {data7     nor2 {net _05146_} {A se_data7_low B _05142_ Y se_data_n7}}
-}
-set data_n {net3076 _05176_ net3077 _05166_ _05161_ _05156_ se_data_n6 se_data_n7}
 
 # ENABLE BITS
 # Each bit holds its value, loads the packet's bit on a write, and is set by
 # the core reset and by scan_en. The flop has only QN (se_off, the bit
-# inverted), and the hold mux takes the data and the bit inverted.
+# inverted), and the hold mux takes the data and the bit inverted. Each pair
+# of bits shares an inverted write and a set gate beside its flops. The
+# flops of pairs 0/7 and 3/4 sit at the centre, about 200 um from their link
+# gates, which they drive through a buffer.
+set far_bits {0 7 3 4}
+set patch_holds {}
 set patch_bits {}
-foreach bit {0 1 2 3 4 5 6 7} {
-  set data [lindex $data_n $bit]
+foreach {south north} {0 7 1 6 2 5 3 4} {
+  foreach bit [list $south $north] {
+    lappend patch_holds [list hold$bit mux [list gate bit$bit] \
+      [list S se_write D1 [lindex $data_n $bit] S_N se_write_n$south D0 se_off$bit Y se_keep$bit]]
+    lappend patch_bits \
+      [list keep_inv$bit inv [list gate bit$bit] [list A se_keep$bit Y se_keep_n$bit]] \
+      [list next$bit nand2 [list gate bit$bit] [list A se_keep_n$bit B se_set_n$south Y se_next$bit]]
+    if {$bit in $far_bits} {
+      lappend patch_bits [list off_buf$bit buf [list gate bit$bit] [list A se_off$bit Y se_off_link$bit]]
+    }
+  }
   lappend patch_bits \
-    [list bit$bit flop [list bus $bit] [list D se_next$bit QN se_off$bit]] \
-    [list hold$bit mux [list gate bit$bit] [list S se_write D1 $data S_N se_write_n D0 se_off$bit Y se_keep$bit]] \
-    [list keep_inv$bit inv [list gate bit$bit] [list A se_keep$bit Y se_keep_n$bit]] \
-    [list next$bit nand2 [list gate bit$bit] [list A se_keep_n$bit B se_set_n Y se_next$bit]]
+    [list write_inv$south inv [list gate bit$south] [list A se_write Y se_write_n$south]] \
+    [list set$south nor2 [list gate bit$south] [list A {tree _05192_} B {tree scan_en} Y se_set_n$south]]
+}
+set patch_flops {}
+foreach bit {0 1 2 3 4 5 6 7} {
+  lappend patch_flops [list bit$bit flop [list bus $bit] [list D se_next$bit QN se_off$bit]]
 }
 
 # LINK GATES
@@ -61,13 +81,15 @@ foreach bit {0 1 2 3 4 5 6 7} {
 # NOR2, since a cluster holds one AND2.
 set patch_links {}
 foreach {south north} {0 7 1 6 2 5 3 4} {
+  set off_south [expr {$south in $far_bits ? "se_off_link$south" : "se_off$south"}]
+  set off_north [expr {$north in $far_bits ? "se_off_link$north" : "se_off$north"}]
   lappend patch_links \
-    [list on$south inv [list bus $south] [list A se_off$south Y se_on$south]] \
+    [list on$south inv [list bus $south] [list A $off_south Y se_on$south]] \
     [list valid$south and2 [list bus $south] [list A se_spk_valid$south B se_on$south Y "valid_link $south"]] \
-    [list ready$south or2 [list bus $south] [list A "ready_link $south" B se_off$south Y se_spk_ready$south]] \
+    [list ready$south or2 [list bus $south] [list A "ready_link $south" B $off_south Y se_spk_ready$south]] \
     [list valid_inv$north inv [list bus $north] [list A se_spk_valid$north Y se_spk_valid_n$north]] \
-    [list valid$north nor2 [list bus $north] [list A se_spk_valid_n$north B se_off$north Y "valid_link $north"]] \
-    [list ready$north or2 [list bus $north] [list A "ready_link $north" B se_off$north Y se_spk_ready$north]]
+    [list valid$north nor2 [list bus $north] [list A se_spk_valid_n$north B $off_north Y "valid_link $north"]] \
+    [list ready$north or2 [list bus $north] [list A "ready_link $north" B $off_north Y se_spk_ready$north]]
 }
 set patch_pins {}
 foreach bus {0 1 2 3 4 5 6 7} {
@@ -75,6 +97,8 @@ foreach bus {0 1 2 3 4 5 6 7} {
   lappend patch_pins [list "gen_partition\[$bus\].u_partition" spk_ready se_spk_ready$bus]
 }
 
-# Link gates come first, since they must sit at the partition end, then the
-# bits beside their flops, then the decode and the data.
-set patch_gates [concat $patch_bits $patch_links $patch_decode $patch_data]
+# A cluster holds two muxes, exactly enough for the two bits whose flops it
+# holds, so the hold muxes are mapped first, then the link gates, which must
+# sit at the partition end, then the gates that read the head mux and the
+# decoder, and the rest of the bits last.
+set patch_gates [concat $patch_flops $patch_holds $patch_links $patch_data $patch_decode $patch_bits]
