@@ -142,15 +142,37 @@ find-nets-$(SE_NAME): $(SE_DIR)/base.txt
 # HELD ROUTE
 # Only the nets that the patch changed are routed, on SE_ROUTE_LAYERS, with
 # every other wire held as special wiring in a scratch session, and their
-# wires are written back into the patched database.
+# wires are written back into the patched database. A held net that the
+# router's report names against a changed net is released and routed with
+# them in the next try, up to SE_ROUTE_RETRIES more tries.
+SE_ROUTE_RETRIES ?= 2
+
 $(SE_DIR)/5_2_route.stamp: $(SE_DIR)/5_1_patch.odb FORCE
-	$(call write_stamp,$< $(SE_DIR)/reports/eco_patch.nets $(TOP_OPENROAD_INPUTS) flow/eco_route_held.py flow/eco_route_scratch.py flow/net_connect.py,$(SE_ROUTE_LAYERS) $(ROUTE_ITERATIONS))
+	$(call write_stamp,$< $(SE_DIR)/reports/eco_patch.nets $(TOP_OPENROAD_INPUTS) flow/eco_route_held.py flow/eco_route_scratch.py flow/net_connect.py flow/eco_route_blockers.tcl,$(SE_ROUTE_LAYERS) $(ROUTE_ITERATIONS) $(SE_ROUTE_RETRIES))
 
 $(SE_DIR)/5_2_route.odb: $(SE_DIR)/5_2_route.stamp
-	$(call run_stage,5_2_route,$(SE_ENV) CORNERS=slow INPUT=$(SE_DIR)/5_1_patch.odb HELD_NETS=$(SE_DIR)/reports/eco_patch.nets \
-	  HELD_LAYERS="$(SE_ROUTE_LAYERS)" OUTPUT=$@ ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) OPENROAD=$(OPENROAD) \
-	  $(OPENROAD) -python -no_init -no_splash -exit flow/eco_route_held.py)
-	@cat $(SE_DIR)/reports/route_held_summary.txt
+	@mkdir -p $(@D)/logs
+	@rm -f $@ $(SE_DIR)/5_2_route_try*.odb
+	@cp $(SE_DIR)/reports/eco_patch.nets $(SE_DIR)/reports/route_nets.txt
+	@input=$(SE_DIR)/5_1_patch.odb; \
+	for try in $$(seq 0 $(SE_ROUTE_RETRIES)); do \
+	  echo "== 5_2_route_$$try $(@D)"; \
+	  start=$$(date +%s); \
+	  $(SE_ENV) CORNERS=slow INPUT=$$input HELD_NETS=$(SE_DIR)/reports/route_nets.txt HELD_LAYERS="$(SE_ROUTE_LAYERS)" \
+	    OUTPUT=$@ ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) OPENROAD=$(OPENROAD) \
+	    $(OPENROAD) -python -no_init -no_splash -exit flow/eco_route_held.py > $(@D)/logs/5_2_route_$$try.log 2>&1; \
+	  status=$$?; \
+	  echo "5_2_route_$$try $$(( $$(date +%s) - start )) s" | tee -a $(@D)/logs/times.txt; \
+	  cat $(SE_DIR)/reports/route_held_summary.txt; \
+	  if [ $$status -eq 0 ] && [ -f $@ ]; then exit 0; fi; \
+	  grep -q '^router_violations [1-9]' $(SE_DIR)/reports/route_held_summary.txt || { tail -20 $(@D)/logs/5_2_route_$$try.log; exit 1; }; \
+	  [ $$try -lt $(SE_ROUTE_RETRIES) ] || break; \
+	  INPUT=$$input DRC_REPORT=$(SE_DIR)/reports/route_held_drc.rpt NETS=$(SE_DIR)/reports/route_nets.txt \
+	    OUTPUT=$(SE_DIR)/5_2_route_try$$((try + 1)).odb $(OPENROAD) -no_init -no_splash -exit flow/eco_route_blockers.tcl \
+	    2>&1 | tee $(@D)/logs/5_2_blockers_$$try.log | grep 'route_blockers' || exit 1; \
+	  input=$(SE_DIR)/5_2_route_try$$((try + 1)).odb; \
+	done; \
+	echo "CHECK FAILED route: violations remain after $(SE_ROUTE_RETRIES) more tries"; exit 1
 
 # FILL AND FINAL
 # The base's fill stays: the fill stage must find no gap, which the frozen
