@@ -18,30 +18,32 @@
 #   _05192_  core_reset, the root of its buffer tree
 
 # DATA BITS
-# The head mux drives its bits from xp33 cells. Each bit is taken from the
-# nearest buffered copy of its net, and bit 3, which has none, through a
-# spare buffer beside its source. Bits 6 and 7 have no single net, so each is
-# the OR of its three partial terms, made inverted beside the mux. These
-# gates are mapped first, so that the cluster beside the mux serves them.
-set patch_data {
-  {data3      buf  {net _05166_} {A _05166_ Y se_data_n3}}
-  {data6_low  or2  {net _05148_} {A _05148_ B _05149_ Y se_data6_low}}
-  {data6      nor2 {net _05150_} {A se_data6_low B _05150_ Y se_data_n6}}
-  {data7_low  or2  {net _05146_} {A _05146_ B _05143_ Y se_data7_low}}
-  {data7      nor2 {net _05142_} {A se_data7_low B _05142_ Y se_data_n7}}
+# The head mux drives its bits from xp33 cells, so each bit runs to its flop
+# through a spare buffer beside the nearest copy of its net. Bits 6 and 7
+# have no single net, so each is the OR of its three partial terms, made
+# inverted beside the mux.
+set patch_data {}
+foreach bit {0 1 2 3 4 5} source {_05181_ _05176_ _05171_ _05166_ _05161_ _05156_} {
+  lappend patch_data [list data$bit buf [list net $source] [list A [list tree $source] Y se_data_n$bit]]
 }
-set data_n [list {tree _05181_} {tree _05176_} {tree _05171_} se_data_n3 {tree _05161_} {tree _05156_} se_data_n6 se_data_n7]
+lappend patch_data \
+  {data6_low  or2  {net _05148_} {A _05148_ B _05149_ Y se_data6_low}} \
+  {data6      nor2 {net _05150_} {A se_data6_low B _05150_ Y se_data_n6}} \
+  {data7_low  or2  {net _05146_} {A _05146_ B _05143_ Y se_data7_low}} \
+  {data7      nor2 {net _05142_} {A se_data7_low B _05142_ Y se_data_n7}}
+set data_n {se_data_n0 se_data_n1 se_data_n2 se_data_n3 se_data_n4 se_data_n5 se_data_n6 se_data_n7}
 
 # WRITE DECODE
-# An engine packet with target 01, taken while no step is due. The write
-# runs to the four clusters of the bits through a buffer.
+# An engine packet with target 01, taken while no step is due. Bit 56 comes
+# from an OR4x1 and is buffered beside it. The write runs to the four
+# clusters of the bits through a buffer.
 set patch_decode {
-  {type_check   and2 {net _04808_} {A {tree _04808_} B {tree _04807_} Y se_type}}
-  {target_check and2 {net _04818_} {A {tree _04818_} B _04936_ Y se_target}}
-  {packet_check and2 {net _04834_} {A se_type B se_target Y se_packet}}
-  {packet_inv   inv  {net _04834_} {A se_packet Y se_packet_n}}
-  {write        nor2 {net _04834_} {A se_packet_n B _04834_ Y se_write_raw}}
-  {write_buf    buf  {net _04834_} {A se_write_raw Y se_write}}
+  {target_buf   buf   {net _04936_} {A _04936_ Y se_target56}}
+  {type_check   and2  {net _04808_} {A {tree _04808_} B {tree _04807_} Y se_type}}
+  {target_check and2  {net _04818_} {A {tree _04818_} B se_target56 Y se_target}}
+  {packet_check nand2 {net _04834_} {A se_type B se_target Y se_packet_n}}
+  {write        nor2  {net _04834_} {A se_packet_n B _04834_ Y se_write_raw}}
+  {write_buf    buf   {net _04834_} {A se_write_raw Y se_write}}
 }
 
 # ENABLE BITS
@@ -99,6 +101,6 @@ foreach bus {0 1 2 3 4 5 6 7} {
 
 # A cluster holds two muxes, exactly enough for the two bits whose flops it
 # holds, so the hold muxes are mapped first, then the link gates, which must
-# sit at the partition end, then the gates that read the head mux and the
-# decoder, and the rest of the bits last.
+# sit at the partition end, then the data beside the head mux's weak
+# drivers, then the decode, and the rest of the bits last.
 set patch_gates [concat $patch_flops $patch_holds $patch_links $patch_data $patch_decode $patch_bits]
