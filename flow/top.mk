@@ -176,6 +176,28 @@ $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_5_eco.stamp
 	done; \
 	echo "CHECK FAILED eco: no verdict after round $$round"; exit 1
 
+# HELD-WIRE ROUTE
+# Routes the nets listed in HELD_NETS (one odb name a line, pins already
+# connected, no wires) of HELD_INPUT on HELD_LAYERS and writes HELD_OUTPUT,
+# in which every other net keeps its wires, vias and special wiring. The
+# route runs in a scratch session from the DEF where every other net is
+# special, and the changed nets' wires are encoded back into the input
+# database. Reports go to HELD_DIR/reports.
+HELD_LAYERS ?= M2 M6
+HELD_DIR ?= $(patsubst %/,%,$(dir $(HELD_OUTPUT)))
+
+.PHONY: route-held
+route-held:
+	$(if $(and $(HELD_INPUT),$(HELD_NETS),$(HELD_OUTPUT)),,$(error route-held needs HELD_INPUT, HELD_NETS and HELD_OUTPUT))
+	@mkdir -p $(HELD_DIR)/logs
+	@start=$$(date +%s); \
+	$(TOP_ENV) LEVEL_DIR=$(HELD_DIR) INPUT=$(HELD_INPUT) HELD_NETS=$(HELD_NETS) HELD_LAYERS="$(HELD_LAYERS)" \
+	  OUTPUT=$(HELD_OUTPUT) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) OPENROAD=$(OPENROAD) \
+	  $(OPENROAD) -python -no_init -no_splash -exit flow/eco_route_held.py 2>&1 \
+	  | tee $(HELD_DIR)/logs/route_held.log > /dev/null || { tail -30 $(HELD_DIR)/logs/route_held.log; exit 1; }; \
+	echo "route_held $$(( $$(date +%s) - start )) s" | tee -a $(HELD_DIR)/logs/times.txt
+	@cat $(HELD_DIR)/reports/route_held_summary.txt
+
 # The GDS merges the partition's own layout into its eight instances.
 $(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_5_eco.odb $(PARTITION_GDS) FORCE
 	$(call write_stamp,$< $(PARTITION_GDS) $(TOP_OPENROAD_INPUTS) flow/final.tcl flow/checks.tcl flow/stream.py,)
