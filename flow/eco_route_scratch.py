@@ -172,9 +172,45 @@ for inst in list(block.getInsts()):
         dropped += 1
 print(f"route_held: {dropped} fill cells dropped, {time.time() - start:.0f} s")
 
-# ROUTE
+# GLOBAL ROUTE
+# The global router counts the supply nets' wires as obstructions but neither
+# their via arrays nor other special nets. Its guides then crossed the M3
+# bars of the supply's via arrays, which the detailed router reached in its
+# stubborn-tile pass only (6 GB more there, 13.1 GB peak on 60 nets). Every
+# held shape and every supply via's metal on the routing layers is therefore
+# an obstruction for the global route, taken out before the detailed route.
+start = time.time()
+db_tech = tech.getDB().getTech()
+levels = range(db_tech.findLayer(bottom).getRoutingLevel(), db_tech.findLayer(top).getRoutingLevel() + 1)
+obstructions = []
+for net in block.getNets():
+    if not net.isSpecial():
+        continue
+    supply = net.getSigType() in ("POWER", "GROUND")
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                bbox = via.getBBox()
+                x = box.xMin() - bbox.xMin()
+                y = box.yMin() - bbox.yMin()
+                shapes = [(part.getTechLayer(), part.xMin() + x, part.yMin() + y, part.xMax() + x, part.yMax() + y)
+                          for part in via.getBoxes()]
+            elif supply:
+                continue
+            else:
+                shapes = [(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+            for layer, x1, y1, x2, y2 in shapes:
+                if layer.getType() == "ROUTING" and layer.getRoutingLevel() in levels:
+                    obstructions.append(odb.dbObstruction_create(block, layer, x1, y1, x2, y2))
+print(f"route_held: {len(obstructions)} obstructions for the global route, {time.time() - start:.0f} s")
+
 tcl(f"set_routing_layers -signal {bottom}-{top}")
-tcl(f"global_route -congestion_report_file {reports}/route_held_congestion.rpt -verbose")
+tcl(f"global_route -congestion_report_file {reports}/route_held_congestion.rpt -allow_congestion -verbose")
+for obstruction in obstructions:
+    odb.dbObstruction_destroy(obstruction)
+
+# DETAILED ROUTE
 drc_report = f"{reports}/route_held_drc.rpt"
 if os.path.exists(drc_report):
     os.remove(drc_report)
