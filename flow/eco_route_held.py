@@ -168,15 +168,16 @@ for net in nets:
 if len(block.getInsts()) != instances:
     fail(f"the instance count went from {instances} to {len(block.getInsts())}")
 
+used = [layer for layer in layers if any(layer in use[name] for name in names)]
 with open(f"{reports}/route_held_layers.txt", "w") as report:
-    report.write("net " + " ".join(layers) + "\n")
+    report.write("net " + " ".join(used) + "\n")
     for name in names:
         row = [f"{use[name].get(layer, 0) / 1000:.1f}" if not layer.startswith("V") else str(use[name].get(layer, 0))
-               for layer in layers]
+               for layer in used]
         report.write(f"{name} {' '.join(row)}\n")
-    totals = [sum(use[name].get(layer, 0) for name in names) for layer in layers]
+    totals = [sum(use[name].get(layer, 0) for name in names) for layer in used]
     report.write("total " + " ".join(f"{value / 1000:.1f}" if not layer.startswith("V") else str(value)
-                                     for layer, value in zip(layers, totals)) + "\n")
+                                     for layer, value in zip(used, totals)) + "\n")
 
 summary_lines = [f"changed_nets {len(nets)}", f"router_violations {routed['violations']}",
                  f"open_nets {len(opens)}", f"dangling_nets {len(dangling)}", f"above_top {len(above)}",
