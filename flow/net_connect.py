@@ -88,3 +88,33 @@ def layer_use(wire, patches=()):
             name = cut[0] if cut else "via"
             use[name] = use.get(name, 0) + 1
     return use
+
+
+# Standalone: openroad -python flow/net_connect.py DATABASE NETS, which checks
+# the listed nets of a routed database without their patches.
+if __name__ == "__main__":
+    import sys
+
+    from openroad import Design, Tech
+
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(sys.argv[1])
+    block = design.getBlock()
+    with open(sys.argv[2]) as listing:
+        names = [line.strip() for line in listing if line.strip()]
+    problems = 0
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            print(f"net_connect: the database has no net {name}")
+            problems += 1
+            continue
+        groups, loose = pieces(net)
+        if len(groups) > 1 or loose:
+            print(f"net_connect: {name}: {len(groups)} pieces with pins, {loose} without")
+            problems += 1
+    print(f"net_connect: {len(names)} nets, {problems} open or with loose metal")
+    if problems:
+        print("CHECK FAILED net_connect")
+        sys.exit(1)
