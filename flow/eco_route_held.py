@@ -181,7 +181,8 @@ with open(f"{reports}/route_held_layers.txt", "w") as report:
 
 summary_lines = [f"changed_nets {len(nets)}", f"router_violations {routed['violations']}",
                  f"open_nets {len(opens)}", f"dangling_nets {len(dangling)}", f"above_top {len(above)}",
-                 f"scratch_seconds {scratch_seconds:.0f}", f"scratch_peak_gb {scratch_memory:.1f}"]
+                 f"scratch_seconds {scratch_seconds:.0f}", f"scratch_peak_gb {scratch_memory:.1f}",
+                 f"session_peak_gb {resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024 / 1024:.1f}"]
 for problem in opens + dangling + above:
     print(f"route_held: {problem}")
 if opens or dangling or above:
