@@ -41,6 +41,8 @@ pawnee_npe ECO 1             255fc25  ECO, scratch  +34.8    0.0      +7.3    n/
 pawnee_npe ECO 2             ff0bfe3  ECO, scratch  n/a      n/a      n/a     n/a      n/a   n/a
 pawnee_npe ECO 3             538d31f* ECO, scratch  +30.3    0.0      +7.8    n/a      0     n/a
 pawnee_npe ECO 4             538d31f  ECO, scratch  +30.3    0.0      +7.8    n/a      0     n/a
+pawnee_npe held route 1      9a4fa02  held route    n/a      n/a      n/a     n/a      0     n/a
+pawnee_npe held route 2      9a4fa02  held route    n/a      n/a      n/a     n/a      0     n/a
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -138,6 +140,12 @@ Notes on the rows:
   list. It buffered 6 outputs, rerouted the 13 stripped nets and no other,
   routed to 0 violations in 17 min, and the sign-off command's electrical,
   routing and timing checks passed on the result (same record).
+- pawnee_npe held route 1 and 2 are the held-wire route on scratch copies of
+  release run 5's top: 60 stripped nets routed again in 956 s, and three
+  spares reconnected (12 nets) in 315 s, at 4 threads with a scratch session
+  of 7.5 and 3.8 GB. Only the listed nets changed, and the sign-off
+  command's routing check found no open, short or rule violation. DRC is its
+  rule count; timing was not run ("pawnee_npe held-wire route").
 - The rows marked run 4 are release run 4, a clean ``make signoff`` from an
   empty build folder at 0a861e3 in 3 h 23 min at 12 threads, with the spare
   cells in both levels. It built route 7 again byte for byte, and the top's

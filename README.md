@@ -122,12 +122,20 @@ Known weaknesses
   checks passed on the result. The DRC deck and LVS were not run on it.
   Every ECO route of the top stops once with DRT-1231 on one kept
   scan-enable pin, and the stage then routes again in a new session with
-  that pin's net stripped; the cause in the router was not found. Each
-  route takes at least two passes over the whole top (8 to 13 min each at
-  8 threads). The stage mends with new buffers; reconnecting spare cells for
-  a change in metal only is not written yet (runs/pawnee_npe_eco.rst). With
-  nothing over, as in release runs 4 and 5, it writes the routed database
-  unchanged.
+  that pin's net stripped. Each route takes at least two passes over the
+  whole top (8 to 13 min each at 8 threads). The stage mends with new
+  buffers (runs/pawnee_npe_eco.rst). With nothing over, as in release runs 4
+  and 5, it writes the routed database unchanged.
+- `make route-held` routes only a listed set of nets of the routed top and
+  holds every other wire, for a change in metal only. On a copy of release
+  run 5's top it routed 60 stripped nets again in 16 min, and the nets of
+  three reconnected spares in 5 min, at 4 threads and up to 7.5 GB. No
+  other net changed, nothing reached M7, and sign-off's routing check passed.
+  The ECO stage's DRT-1231 comes from a kept wire on a pin whose access
+  points lie just across the edge of a router tile. It does not occur in the
+  held route, where no kept net reaches the router with its pins
+  ("pawnee_npe held-wire route"). The DRC deck, LVS and timing were not run
+  on these results, and the rev B change has not been made with it yet.
 - The timing exceptions, each with its reason in the constraints:
   - `scan_en` is held by case analysis in both sign-off modes, low in func and
     high in shift. The engine's bench fails if `scan_en` rises in a
