@@ -143,9 +143,9 @@ print(f"route_held: {held} nets held as special wiring, {held_shapes} shapes, {t
 
 # FILL
 # Fill and decap cells farther than 5 um from every pin of a changed net are
-# dropped from the scratch design: the route reaches M1 only at those pins,
-# and pin access groups each run of abutting cells. It leaves about a sixth of
-# the cells to load in every pass.
+# dropped from the scratch design, which the router loads in every pass. The
+# route reaches M1 only at those pins, and pin access groups each run of
+# abutting cells, so the cells near them stay.
 start = time.time()
 dbu = block.getDbUnitsPerMicron()
 reach = 5 * dbu
