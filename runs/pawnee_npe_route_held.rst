@@ -72,19 +72,18 @@ Tests
 -----
 
 The tests ran on scratch copies of release run 5's 6_final.odb at 4 threads.
-scripts/route_held_sample.py strips a mixed sample of 60 routed nets: 20
-local nets under 10 um, 15 nets of 100 to 250 um, 12 nets on partition
-pins, 6 of 10 to 100 um, three clock leaves (up to 29 pins), one clock net
-with its non-default rule, the nets of the two ports below M7 (``done`` of
-297 um and ``tick``) and ``net7668``, the scan enable of bus 0's
-``u_cmd_second.skid_data[9]_reg``. scripts/route_held_reconnect.py
-reconnects three spares as a metal-only change would: input A of
-``spare_sp1_and2_0``, ``spare_sp4_nor2_0`` and ``spare_sp7_xor2_0`` leaves
-its tie net for a signal net whose nearest pin is 150.0 um away
-(``_03506_``, ``_01755_``, ``_01622_``), and each output drives a new net to
-input A of ``spare_sp2_inv_0`` (68 um), ``spare_sp4_buf_0`` (3 um) and
-``spare_sp8_inv_0`` (68 um). That touches 12 nets: the six tie nets, the
-three signal nets and the three new ones.
+scripts/route_held_sample.py strips a mixed sample of 60 routed nets: 20 local
+nets under 10 um, 15 nets of 100 to 250 um, 12 nets on partition pins (all on
+M5), 6 of 10 to 100 um, three clock leaves (up to 29 pins), one clock net with
+its non-default rule, the nets of the two ports below M7 (``done`` of 297 um
+and ``tick``) and ``net7668``, the scan enable of bus 0's
+``u_cmd_second.skid_data[9]_reg``. scripts/route_held_reconnect.py reconnects
+three spares as a metal-only change would: input A of ``spare_sp1_and2_0``,
+``spare_sp4_nor2_0`` and ``spare_sp7_xor2_0`` leaves its tie net for a signal
+net whose nearest pin is 150.0 um away (``_03506_``, ``_01755_``, ``_01622_``),
+and each output drives a new net to input A of ``spare_sp2_inv_0`` (68 um),
+``spare_sp4_buf_0`` (3 um) and ``spare_sp8_inv_0`` (68 um). That touches 12
+nets: the six tie nets, the three signal nets and the three new ones.
 
 ================== ====== ====== ======= ======= ========== ========== ===========
 test               nets   layers time    scratch first pass last pass  sign-off
@@ -96,12 +95,15 @@ reconnect          12     M2-M5  323 s   4.3 GB  21         0 (5th)    not run
 reconnect          12     M2-M4  297 s   4.2 GB  28         0 (2nd)    pass, 245 s
 ================== ====== ====== ======= ======= ========== ========== ===========
 
-Times are make's, for the whole rule. The peak is the scratch session's; the
-session that holds the input database peaked at 0.3 GB on release run 3's
-top. The sample and the first reconnect ran at 9a4fa02, the others at
-a6099c5 and 701869d, which differ in the reports only. Sign-off's routing
-check (``signoff run signoff/pawnee_npe.toml --only routing -D odb=...``)
-found 0 open nets, 0 shorts and 0 rule violations on each result it read.
+The sample was run again at 10acc7a, the last change to the scripts, in 910 s
+with the same peak. Its last violation went in the 15th pass in place of the
+20th, and its DEF equals the first result's net for net. Times are make's, for
+the whole rule. The peak is the scratch session's; the session that holds the
+input database peaked at 0.3 GB on release run 3's top. The sample and the
+first reconnect ran at 9a4fa02, the others at a6099c5 and 701869d, which differ
+in the reports only. Sign-off's routing check (``signoff run
+signoff/pawnee_npe.toml --only routing -D odb=...``) found 0 open nets, 0
+shorts and 0 rule violations on each result it read.
 
 scripts/def_net_diff.py, between the DEF of release run 5 and the DEF of
 each result::
