@@ -99,10 +99,10 @@ The sample was run again at 10acc7a, the last change to the scripts, in 910 s
 with the same peak. Its last violation went in the 15th pass in place of the
 20th, and its DEF equals the first result's net for net. Times are make's, for
 the whole rule. The peak is the scratch session's; the session that holds the
-input database peaked at 0.3 GB on release run 3's top. The sample and the
-first reconnect ran at 9a4fa02, the others at a6099c5 and 701869d, which differ
-in the reports only. Sign-off's routing check (``signoff run
-signoff/pawnee_npe.toml --only routing -D odb=...``) found 0 open nets, 0
+input database peaked at 0.3 GB, on the sample and on release run 3's top. The
+sample and the first reconnect ran at 9a4fa02, the others at a6099c5 and
+701869d, which differ in the reports only. Sign-off's routing check (``signoff
+run signoff/pawnee_npe.toml --only routing -D odb=...``) found 0 open nets, 0
 shorts and 0 rule violations on each result it read.
 
 scripts/def_net_diff.py, between the DEF of release run 5 and the DEF of
