@@ -17,7 +17,7 @@ Release 1.2
 
 Release 1.2 is declared at 5578fb5. Its `make signoff` run, from a fresh
 clone of 5578fb5 with no build folder and an empty HOME at 12 threads
-(release run 5, runs/release_2.rst), took 2 h 58 min and ended with
+(release run 5, run record "Release 1.2 sign-off runs"), took 2 h 58 min and ended with
 `make signoff: OPEN, 1 of 15 steps fail only on items listed in
 signoff/pending`. Both levels gave SIGNOFF PASS with their spare cells in,
 and every check of the project's own passed: scan shift through every
@@ -48,15 +48,15 @@ Release 1.2 changes these since release 1.1:
   the 20 ps margin, and the stage margins check hold. The partition's hold at
   FF rose from +0.5 to +12.1 ps.
 - The top's ECO stage repairs what the sign-off command's own extraction of
-  the routed top shows over (runs/pawnee_npe_eco.rst).
+  the routed top shows over (run record "pawnee_npe ECO stage on a database with work").
 - Paths inside the build folder are relative, so a copied build folder
   reads its own files.
 - Four bench tests from two more mutant draws on each level
-  (runs/bench_mutants.rst).
+  (run record "Bench coverage and mutants").
 - The count of the router's own DRC markers is gone. The sign-off command's
   routing check passes on both levels with 0 rule violations and 0 shorts.
 
-Release 1.1, at f09ade5, rests on release run 3 (runs/release_1.rst), a
+Release 1.1, at f09ade5, rests on release run 3 (run record "Release sign-off runs"), a
 clean `make signoff` that gave SIGNOFF PASS on both levels.
 
 RTL freeze is declared at d60472b: the RTL has not changed since.
@@ -99,21 +99,21 @@ Known weaknesses
   short input nets pessimistic. Estimating the nets under 5 um from their
   Steiner tree reached 769 of 1,000 on route 4, 752 on route 6 and 751 on
   route 7 (`make correlate-short-npe_partition`), and the long nets' layer
-  capacitance is the next cause (runs/npe_partition_correlation.rst).
+  capacitance is the next cause (run record "npe_partition RC correlation and stage margins").
 - The partition's worst setup path, +10.8 ps at SS, runs from a register
   behind a clock gate to one on the register tree, whose trees meet only in
   their mean arrival, through a hold cell that a short path from the same
   launch needed. One trunk for both lost 10 ps of WNS elsewhere at the tree
   and global route, so the flow keeps its tree
-  (runs/npe_partition_cts_2.rst).
+  (run record "npe_partition clock tree 2: gated and free registers on one trunk").
 - The four-state check is optimistic wherever the RTL branches on an unknown.
   Its power-up part catches 13 of 15 registers taken out of their reset on
   scratch copies; `read_valid` and `above` are not caught, and some removed
-  resets show only under one of the six fills (runs/xcheck.rst).
+  resets show only under one of the six fills (run record "Four-state check: power-up fills").
 - The partition's default mutant draw is caught at 26 of 30 against an 85%
   bar. Two more seeds on each level reached 30 and 29 of 30 on the partition
   and 28 of 30 twice on the top with four new tests; the survivors left
-  change no port, or only the timing of `ev_ready` (runs/bench_mutants.rst).
+  change no port, or only the timing of `ev_ready` (run record "Bench coverage and mutants").
 - The ECO stage has been shown on a scratch copy of the top only, with the
   partition outputs held to 11.2 fF in place of 15. There (ECO 4) it
   buffered the 6 outputs that sign-off's extraction showed over, rerouted
@@ -124,7 +124,7 @@ Known weaknesses
   scan-enable pin, and the stage then routes again in a new session with
   that pin's net stripped. Each route takes at least two passes over the
   whole top (8 to 13 min each at 8 threads). The stage mends with new
-  buffers (runs/pawnee_npe_eco.rst). With nothing over, as in release runs 4
+  buffers (run record "pawnee_npe ECO stage on a database with work"). With nothing over, as in release runs 4
   and 5, it writes the routed database unchanged.
 - `make route-held` routes only a listed set of nets of the routed top and
   holds every other wire, for a change in metal only. On a copy of release
