@@ -146,9 +146,12 @@ find-nets-$(SE_NAME): $(SE_DIR)/base.txt
 # router's report names against a changed net is released and routed with
 # them in the next try, up to SE_ROUTE_RETRIES more tries.
 SE_ROUTE_RETRIES ?= 2
+# A try that a held wire blocks does not improve over its passes (one short
+# on M2 stayed for 64), so a try stops after 24 and the next one starts.
+SE_ROUTE_ITERATIONS ?= 24
 
 $(SE_DIR)/5_2_route.stamp: $(SE_DIR)/5_1_patch.odb FORCE
-	$(call write_stamp,$< $(SE_DIR)/reports/eco_patch.nets $(TOP_OPENROAD_INPUTS) flow/eco_route_held.py flow/eco_route_scratch.py flow/net_connect.py flow/eco_route_blockers.tcl,$(SE_ROUTE_LAYERS) $(ROUTE_ITERATIONS) $(SE_ROUTE_RETRIES))
+	$(call write_stamp,$< $(SE_DIR)/reports/eco_patch.nets $(TOP_OPENROAD_INPUTS) flow/eco_route_held.py flow/eco_route_scratch.py flow/net_connect.py flow/eco_route_blockers.tcl,$(SE_ROUTE_LAYERS) $(SE_ROUTE_ITERATIONS) $(SE_ROUTE_RETRIES))
 
 $(SE_DIR)/5_2_route.odb: $(SE_DIR)/5_2_route.stamp
 	@mkdir -p $(@D)/logs
@@ -159,7 +162,7 @@ $(SE_DIR)/5_2_route.odb: $(SE_DIR)/5_2_route.stamp
 	  echo "== 5_2_route_$$try $(@D)"; \
 	  start=$$(date +%s); \
 	  $(SE_ENV) CORNERS=slow INPUT=$$input HELD_NETS=$(SE_DIR)/reports/route_nets.txt HELD_LAYERS="$(SE_ROUTE_LAYERS)" \
-	    OUTPUT=$@ ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) OPENROAD=$(OPENROAD) \
+	    OUTPUT=$@ ROUTE_ITERATIONS=$(SE_ROUTE_ITERATIONS) OPENROAD=$(OPENROAD) \
 	    $(OPENROAD) -python -no_init -no_splash -exit flow/eco_route_held.py > $(@D)/logs/5_2_route_$$try.log 2>&1; \
 	  status=$$?; \
 	  echo "5_2_route_$$try $$(( $$(date +%s) - start )) s" | tee -a $(@D)/logs/times.txt; \
