@@ -225,6 +225,20 @@ proc anchor_point {anchor} {
   switch $kind {
     net {return [driver_point [find_net $name]]}
     bus {return [bus_point $name]}
+    cluster {
+      set points {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_${name}_* [$inst getName]]} {
+          lappend points [inst_point $inst]
+        }
+      }
+      if {![llength $points]} {
+        fail "no spare cluster $name"
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      return [list $x $y]
+    }
     gate {
       if {![dict exists $placed $name]} {
         fail "gate $name is used as an anchor before it is placed"
@@ -287,7 +301,7 @@ dict set free flop [lmap inst [dict get $free flop] {expr {[lsearch -exact [dict
 # serves a function with its own cell of that kind before another's.
 set forms {
   inv   {{inv {A A Y Y}} {inv4 {A A Y Y}} {xnor2 {A A Y Y}} {xor2 {A A Y Y} {B}}}
-  buf   {{buf4 {A A Y Y}} {buf {A A Y Y}} {xor2 {A A Y Y}} {and2 {A A Y Y} {B}} {or2 {A A Y Y}}}
+  buf   {{buf4 {A A Y Y}} {buf {A A Y Y}} {xor2 {A A Y Y}} {and2 {A A Y Y} {B}}}
   nand2 {{nand2 {A A B B Y Y}} {oai22 {A A1 B B1 Y Y}} {aoi22 {A A1 B A2 Y Y}}}
   nor2  {{nor2 {A A B B Y Y}} {aoi22 {A A1 B B1 Y Y} {A2 B2}} {oai22 {A A1 B A2 Y Y} {B1 B2}}}
   and2  {{and2 {A A B B Y Y}} {mux {A A1 B A2 Y Y}}}

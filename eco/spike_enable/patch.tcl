@@ -11,39 +11,39 @@
 # B's synthesis proves the result:
 #   _04834_  not (head_valid and not step_due)
 #   _04808_  type bit 63 or bit 62        _04807_  not bit 62
-#   _04818_  not target bit 57            _04936_  target bit 56
+#   _04818_  not target bit 57            _04814_  not target bit 56
 #   _05181_ _05176_ _05171_ _05166_ _05161_ _05156_  head_data[0] to [5], inverted
 #   _05148_ _05149_ _05150_  head_data[6] from entries 1 2, 0 4 7 and 3 5 6
 #   _05146_ _05143_ _05142_  head_data[7] from entries 1 2 5 6, 0 4 and 3 7
 #   _05192_  core_reset, the root of its buffer tree
 
 # DATA BITS
-# The head mux drives its bits from xp33 cells, so each bit runs to its flop
-# through a spare buffer beside the nearest copy of its net. Bits 6 and 7
-# have no single net, so each is the OR of its three partial terms, made
-# inverted beside the mux.
-set patch_data {}
-foreach bit {0 1 2 3 4 5} source {_05181_ _05176_ _05171_ _05166_ _05161_ _05156_} {
+# The head mux drives its bits from xp33 cells. Bits 0 and 2 are taken from
+# their BUFx2 copies, and bits 1, 3, 4 and 5 through spare buffers beside the
+# mux. Bits 6 and 7 have no single net, so each is the OR of its three
+# partial terms, made inverted beside the mux.
+set patch_data {
+  {data6_low  or2  {net _05148_} {A _05148_ B _05149_ Y se_data6_low}}
+  {data6      nor2 {net _05150_} {A se_data6_low B _05150_ Y se_data_n6}}
+  {data7_low  or2  {net _05146_} {A _05146_ B _05143_ Y se_data7_low}}
+  {data7      nor2 {net _05142_} {A se_data7_low B _05142_ Y se_data_n7}}
+}
+foreach bit {1 3 4 5} source {_05176_ _05166_ _05161_ _05156_} {
   lappend patch_data [list data$bit buf [list net $source] [list A [list tree $source] Y se_data_n$bit]]
 }
-lappend patch_data \
-  {data6_low  or2  {net _05148_} {A _05148_ B _05149_ Y se_data6_low}} \
-  {data6      nor2 {net _05150_} {A se_data6_low B _05150_ Y se_data_n6}} \
-  {data7_low  or2  {net _05146_} {A _05146_ B _05143_ Y se_data7_low}} \
-  {data7      nor2 {net _05142_} {A se_data7_low B _05142_ Y se_data_n7}}
-set data_n {se_data_n0 se_data_n1 se_data_n2 se_data_n3 se_data_n4 se_data_n5 se_data_n6 se_data_n7}
+set data_n [list {tree _05181_} se_data_n1 {tree _05171_} se_data_n3 se_data_n4 se_data_n5 se_data_n6 se_data_n7]
 
 # WRITE DECODE
-# An engine packet with target 01, taken while no step is due. Bit 56 comes
-# from an OR4x1 and is buffered beside it. The write runs to the four
-# clusters of the bits through a buffer.
+# An engine packet with target 01, taken while no step is due, from the
+# buffered copies of the type and target bits. It sits in cluster sp5, whose
+# neighbour sp4 serves the data, and the write runs to the four clusters of
+# the bits through a buffer.
 set patch_decode {
-  {target_buf   buf   {net _04936_} {A _04936_ Y se_target56}}
-  {type_check   and2  {net _04808_} {A {tree _04808_} B {tree _04807_} Y se_type}}
-  {target_check and2  {net _04818_} {A {tree _04818_} B se_target56 Y se_target}}
-  {packet_check nand2 {net _04834_} {A se_type B se_target Y se_packet_n}}
-  {write        nor2  {net _04834_} {A se_packet_n B _04834_ Y se_write_raw}}
-  {write_buf    buf   {net _04834_} {A se_write_raw Y se_write}}
+  {type_check   and2  {cluster sp5} {A {tree _04808_} B {tree _04807_} Y se_type}}
+  {target_check nand2 {cluster sp5} {A se_type B {tree _04818_} Y se_type_target_n}}
+  {due_check    or2   {cluster sp5} {A _04834_ B {tree _04814_} Y se_taken56_n}}
+  {write        nor2  {cluster sp5} {A se_type_target_n B se_taken56_n Y se_write_raw}}
+  {write_buf    buf   {cluster sp5} {A se_write_raw Y se_write}}
 }
 
 # ENABLE BITS
@@ -52,7 +52,7 @@ set patch_decode {
 # inverted), and the hold mux takes the data and the bit inverted. Each pair
 # of bits shares an inverted write and a set gate beside its flops. The
 # flops of pairs 0/7 and 3/4 sit at the centre, about 200 um from their link
-# gates, which they drive through a buffer.
+# gates, which they drive through a buffer in the cluster midway (sp2, sp7).
 set far_bits {0 7 3 4}
 set patch_holds {}
 set patch_bits {}
@@ -64,7 +64,8 @@ foreach {south north} {0 7 1 6 2 5 3 4} {
       [list keep_inv$bit inv [list gate bit$bit] [list A se_keep$bit Y se_keep_n$bit]] \
       [list next$bit nand2 [list gate bit$bit] [list A se_keep_n$bit B se_set_n$south Y se_next$bit]]
     if {$bit in $far_bits} {
-      lappend patch_bits [list off_buf$bit buf [list gate bit$bit] [list A se_off$bit Y se_off_link$bit]]
+      set midway [expr {$bit in {0 7} ? "sp2" : "sp7"}]
+      lappend patch_bits [list off_buf$bit buf [list cluster $midway] [list A se_off$bit Y se_off_link$bit]]
     }
   }
   lappend patch_bits \
