@@ -166,9 +166,9 @@ $(SE_DIR)/5_2_route.odb: $(SE_DIR)/5_2_route.stamp
 	    $(OPENROAD) -python -no_init -no_splash -exit flow/eco_route_held.py > $(@D)/logs/5_2_route_$$try.log 2>&1; \
 	  status=$$?; \
 	  echo "5_2_route_$$try $$(( $$(date +%s) - start )) s" | tee -a $(@D)/logs/times.txt; \
-	  cat $(SE_DIR)/reports/route_held_summary.txt; \
-	  if [ $$status -eq 0 ] && [ -f $@ ]; then exit 0; fi; \
-	  grep -q '^router_violations [1-9]' $(SE_DIR)/reports/route_held_summary.txt || { tail -20 $(@D)/logs/5_2_route_$$try.log; exit 1; }; \
+	  if [ $$status -eq 0 ] && [ -f $@ ]; then cat $(SE_DIR)/reports/route_held_summary.txt; exit 0; fi; \
+	  grep 'CHECK FAILED route_held: the route ended with [0-9]* router violations' $(@D)/logs/5_2_route_$$try.log \
+	    || { tail -20 $(@D)/logs/5_2_route_$$try.log; exit 1; }; \
 	  [ $$try -lt $(SE_ROUTE_RETRIES) ] || break; \
 	  INPUT=$$input DRC_REPORT=$(SE_DIR)/reports/route_held_drc.rpt NETS=$(SE_DIR)/reports/route_nets.txt \
 	    OUTPUT=$(SE_DIR)/5_2_route_try$$((try + 1)).odb $(OPENROAD) -no_init -no_splash -exit flow/eco_route_blockers.tcl \
