@@ -302,6 +302,7 @@ dict set free flop [lmap inst [dict get $free flop] {expr {[lsearch -exact [dict
 set forms {
   inv   {{inv {A A Y Y}} {inv4 {A A Y Y}} {xnor2 {A A Y Y}} {xor2 {A A Y Y} {B}}}
   buf   {{buf4 {A A Y Y}} {buf {A A Y Y}} {xor2 {A A Y Y}} {and2 {A A Y Y} {B}}}
+  buf4  {{buf4 {A A Y Y}}}
   nand2 {{nand2 {A A B B Y Y}} {oai22 {A A1 B B1 Y Y}} {aoi22 {A A1 B A2 Y Y}}}
   nor2  {{nor2 {A A B B Y Y}} {aoi22 {A A1 B B1 Y Y} {A2 B2}} {oai22 {A A1 B A2 Y Y} {B1 B2}}}
   and2  {{and2 {A A B B Y Y}} {mux {A A1 B A2 Y Y}}}

@@ -43,14 +43,17 @@ set patch_decode {
   {target_check nand2 {cluster sp5} {A se_type B {tree _04818_} Y se_type_target_n}}
   {due_check    or2   {cluster sp5} {A _04834_ B {tree _04814_} Y se_taken56_n}}
   {write        nor2  {cluster sp5} {A se_type_target_n B se_taken56_n Y se_write_raw}}
-  {write_buf    buf   {cluster sp5} {A se_write_raw Y se_write}}
+  {write_buf    buf4  {cluster sp5} {A se_write_raw Y se_write}}
+  {set          nor2  {net _05192_} {A {tree _05192_} B {tree scan_en} Y se_set_raw_n}}
+  {set_buf      buf4  {net _05192_} {A se_set_raw_n Y se_set_n}}
 }
 
 # ENABLE BITS
 # Each bit holds its value, loads the packet's bit on a write, and is set by
 # the core reset and by scan_en. The flop has only QN (se_off, the bit
 # inverted), and the hold mux takes the data and the bit inverted. Each pair
-# of bits shares an inverted write and a set gate beside its flops. The
+# of bits shares an inverted write beside its flops. The set is made once
+# beside the core reset's buffers and runs to the bits through a buffer. The
 # flops of pairs 0/7 and 3/4 sit at the centre, about 200 um from their link
 # gates, which they drive through a buffer in the cluster midway (sp2, sp7).
 set far_bits {0 7 3 4}
@@ -62,16 +65,15 @@ foreach {south north} {0 7 1 6 2 5 3 4} {
       [list S se_write D1 [lindex $data_n $bit] S_N se_write_n$south D0 se_off$bit Y se_keep$bit]]
     lappend patch_bits \
       [list keep_inv$bit inv [list gate bit$bit] [list A se_keep$bit Y se_keep_n$bit]] \
-      [list next$bit nand2 [list gate bit$bit] [list A se_keep_n$bit B se_set_n$south Y se_next$bit]]
+      [list next$bit nand2 [list gate bit$bit] [list A se_keep_n$bit B se_set_n Y se_next$bit]]
     if {$bit in $far_bits} {
       set midway [expr {$bit in {0 7} ? "sp2" : "sp7"}]
       lappend patch_bits [list off_buf$bit buf [list cluster $midway] [list A se_off$bit Y se_off_link$bit]]
     }
   }
-  lappend patch_bits \
-    [list write_inv$south inv [list gate bit$south] [list A se_write Y se_write_n$south]] \
-    [list set$south nor2 [list gate bit$south] [list A {tree _05192_} B {tree scan_en} Y se_set_n$south]]
+  lappend patch_bits [list write_inv$south inv [list gate bit$south] [list A se_write Y se_write_n$south]]
 }
+
 set patch_flops {}
 foreach bit {0 1 2 3 4 5 6 7} {
   lappend patch_flops [list bit$bit flop [list bus $bit] [list D se_next$bit QN se_off$bit]]
