@@ -45,7 +45,8 @@ set patch_decode {
   {write        nor2  {cluster sp5} {A se_type_target_n B se_taken56_n Y se_write_raw}}
   {write_buf    buf4  {cluster sp5} {A se_write_raw Y se_write}}
   {set          nor2  {net _05192_} {A {tree _05192_} B {tree scan_en} Y se_set_raw_n}}
-  {set_buf      buf4  {net _05192_} {A se_set_raw_n Y se_set_n}}
+  {set_west     buf4  {cluster sp3} {A se_set_raw_n Y se_set_n_west}}
+  {set_east     buf4  {cluster sp6} {A se_set_raw_n Y se_set_n_east}}
 }
 
 # ENABLE BITS
@@ -65,7 +66,7 @@ foreach {south north} {0 7 1 6 2 5 3 4} {
       [list S se_write D1 [lindex $data_n $bit] S_N se_write_n$south D0 se_off$bit Y se_keep$bit]]
     lappend patch_bits \
       [list keep_inv$bit inv [list gate bit$bit] [list A se_keep$bit Y se_keep_n$bit]] \
-      [list next$bit nand2 [list gate bit$bit] [list A se_keep_n$bit B se_set_n Y se_next$bit]]
+      [list next$bit nand2 [list gate bit$bit] [list A se_keep_n$bit B se_set_n_[expr {$bit in {0 7 1 6} ? "west" : "east"}] Y se_next$bit]]
     if {$bit in $far_bits} {
       set midway [expr {$bit in {0 7} ? "sp2" : "sp7"}]
       lappend patch_bits [list off_buf$bit buf [list cluster $midway] [list A se_off$bit Y se_off_link$bit]]
