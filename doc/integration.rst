@@ -295,6 +295,8 @@ top's table for rev B is written from the patched top's final database.
 
 .. include:: generated/spares_pawnee_npe.rst
 
+.. include:: generated/spares_pawnee_npe_spike_enable.rst
+
 Power
 -----
 

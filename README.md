@@ -61,6 +61,28 @@ clean `make signoff` that gave SIGNOFF PASS on both levels.
 
 RTL freeze is declared at d60472b: the RTL has not changed since.
 
+Rev B, the spike enable
+-----------------------
+
+Rev B adds an 8-bit partition spike enable (an engine packet with target
+01) to release 1.2 as a metal-only change on the top's spare cells, with
+release 1.2's base layers frozen. The RTL and bench changes are patches in
+`eco/spike_enable`, which make applies to a copy, so the release's own files
+still build the base. The ECO stage checks the rebuilt base against release
+1.2's DEF digests, maps the patch onto the nearest free spares, routes only
+the changed nets on M2 to M5 with every other wire held, and writes the
+patched top, which has its own sign-off configuration
+(`signoff/pawnee_npe_spike_enable.toml`) with a frozen table and its own
+goals. `make signoff` builds and signs off the base and then the change, and
+`make handoff` builds the views of the patched top.
+
+Release 1.3 is not declared. The change has run only on a copy of release
+run 5's databases (run record "pawnee_npe rev B: the spike enable in metal").
+There, sign-off of the fourth trial passed every check it ran, the frozen
+check and equivalence against rev B's synthesis among them, but for one pin
+over its slew limit, which the later trials answer. No clean-clone `make
+signoff` has built the change yet.
+
 Targets and results
 -------------------
 
