@@ -270,7 +270,11 @@ from release run 5.
      - Sign-off ``equiv`` (the patched netlist against rev B's synthesis)
        and ``rtl`` (against rev B's RTL). Sign-off ``frozen``, with no cell
        added, removed, moved or resized. The ECO stage's mapping, shown to
-       fail once on a cell type with no spare in reach.
+       fail once on a cell type with no spare in reach. On trials 4 and 6
+       of the change (run record "pawnee_npe rev B: the spike enable in
+       metal") ``equiv``, ``rtl`` and ``frozen`` passed, and the mapping
+       refused eleven muxes at the decoder, naming ``spare_sp7_aoi22_0`` in
+       cluster ``sp7`` at 193.2 um.
    * - C2
      - Gating at the merge inputs puts the enable in the arbiter's
        valid-to-ready loop, about 140 to 220 ps more on it.
@@ -284,7 +288,8 @@ from release run 5.
        the ready link to each ``spk_ready`` at least +165 ps (bus 4), and the
        engine number's write path from the event FIFO +349 ps. Hold at FF
        had at least +50 ps on the valid links (bus 1) and +115 ps on the
-       ready links.
+       ready links. On trial 6 the ready links kept +119.9 ps at SS and the
+       valid links +466.4 ps, and sign-off ``slack`` passed.
    * - C3
      - A bit hung on a gated clock leaf gets no edge after reset and keeps
        its power-up value, so an engine that never writes the enable can
@@ -297,7 +302,9 @@ from release run 5.
        a step with every partition spiking and no enable written, and every
        spike must arrive. Sign-off ``gatesim`` runs it from random register
        values. The four-state run with the bits unknown at power-up.
-       Sign-off ``slack``, hold at FF.
+       Sign-off ``slack``, hold at FF. On trial 4 ``gatesim`` passed 24 of
+       24 items, and the query hung every bit on a register leaf within
+       42 um of its driver.
    * - C4
      - The bits are on no scan chain, so in shift they end each load in a
        state that the pattern does not set, and the captures behind them are
@@ -308,7 +315,9 @@ from release run 5.
      - The scan-shift bench on the patched top. A four-state run on the
        patched netlist that shifts and then captures, with the bits at one
        after the shift. The note on the 8 untested bits in the
-       specification ("Scan of the spike enable").
+       specification ("Scan of the spike enable"). The scan-shift bench
+       passed on trial 4 and the four-state run on rev B's RTL; the
+       four-state run on the patched netlist is not written yet.
 
 The review also checked these cases and found each of them closed by the
 rules of rev B:
