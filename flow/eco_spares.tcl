@@ -544,8 +544,9 @@ foreach inst [dict values $placed] {
 
 # WIRES
 # Every net whose pins changed is routed again, whole. A spare tie whose
-# inputs have all moved is left with no load, and its net goes, so that the
-# tie stands as unused spares do, with its output open.
+# inputs have all moved keeps its net with no load, since sign-off counts a
+# tie left with no connection as a removed cell; the net has nothing to
+# route.
 set file [open $prefix.nets w]
 set emptied {}
 foreach name [lsort [dict keys $touched]] {
@@ -557,23 +558,13 @@ foreach name [lsort [dict keys $touched]] {
     if {![string match spare_sp*_lo* $name]} {
       fail "net $name is left with fewer than two pins"
     }
-    set held_flag [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-      set tie [$iterm getInst]
-      set tie_flag [$tie isDoNotTouch]
-      $tie setDoNotTouch 0
-      $iterm disconnect
-      $tie setDoNotTouch $tie_flag
-    }
-    odb::dbNet_destroy $net
     lappend emptied $name
     continue
   }
   puts $file $name
 }
 close $file
-utl::report "eco_patch: [llength $emptied] spare tie nets left without a load and removed: [join $emptied { }]"
+utl::report "eco_patch: [llength $emptied] spare tie nets left without a load: [join $emptied { }]"
 
 # RECORD
 set file [open $prefix.map w]
