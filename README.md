@@ -77,11 +77,14 @@ goals. `make signoff` builds and signs off the base and then the change, and
 `make handoff` builds the views of the patched top.
 
 Release 1.3 is not declared. The change has run only on a copy of release
-run 5's databases (run record "pawnee_npe rev B: the spike enable in metal").
-There, sign-off of the fourth trial passed every check it ran, the frozen
-check and equivalence against rev B's synthesis among them, but for one pin
-over its slew limit, which the later trials answer. No clean-clone `make
-signoff` has built the change yet.
+run 5's databases (run record "pawnee_npe rev B: the spike enable in
+metal"). There, sign-off of its sixth trial passed 27 checks, among them the
+frozen check, equivalence against rev B's synthesis, the bench on the
+patched netlist, DRC and LVS, and failed three: one net 10.7 ps over its
+slew limit at SS, a count of spare ties as added and removed cells where
+the component lists are equal, and the missing record row. Every check of
+the project's own passed on it. These misses stand in `signoff/pending`. No
+clean-clone `make signoff` has built the change yet.
 
 Targets and results
 -------------------
