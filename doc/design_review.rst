@@ -173,7 +173,7 @@ column names the run or check that covers each fix.
      - The script, its record and the weakness are gone. The documents cite
        the routing check of the sign-off command.
      - Sign-off ``routing`` in release runs 4 and 5, 0 violations and 0 shorts on both
-       levels (runs/release_2.rst).
+       levels (run record "Release 1.2 sign-off runs").
    * - L2
      - Neither level has a spare cell, so any change after hand-off reopens
        the base layers.
@@ -193,7 +193,7 @@ column names the run or check that covers each fix.
      - The stage reads the sign-off command's own parasitics of the routed
        database at each corner and mends every pin over its slew,
        capacitance or fanout limit on them.
-     - The top's ECO record (runs/pawnee_npe_eco.rst), on a database with
+     - The top's ECO record (run record "pawnee_npe ECO stage on a database with work"), on a database with
        one budget tightened: in ECO 4 the stage mended all 6 pins over,
        rerouted only the 13 nets that it stripped, with 0 router
        violations, and sign-off's electrical, routing and timing checks
@@ -212,7 +212,7 @@ column names the run or check that covers each fix.
        freshly routed database keeps the margin.
      - ``make margins-npe_partition`` in release runs 4 and 5 (+20.0 ps at both
        checkpoints), its runs on bad inputs, and sign-off's +12.1 ps of hold
-       at FF (runs/npe_partition_margins.rst).
+       at FF (run record "npe_partition stage margins").
    * - L5
      - The partition's worst setup path loses about 150 ps to a launch behind
        a clock gate (258 ps) against a capture on the register tree (197 ps),
@@ -228,7 +228,7 @@ column names the run or check that covers each fix.
        checkpoints to hold cells on two other paths, so the flow keeps its
        tree.
      - The tree and global-route checkpoints of the second clock-tree record
-       (runs/npe_partition_cts_2.rst).
+       (run record "npe_partition clock tree 2: gated and free registers on one trunk").
    * - L6
      - The views carry the 80 ps input edge unchanged into TT and FF. A copied
        build folder reads the original's files. The partition's mutant draw
@@ -238,7 +238,7 @@ column names the run or check that covers each fix.
        budgets"). Paths inside the build folder are relative. Two more seeds
        were drawn on each level.
      - Release run 4's technology set-up, and the mutant record
-       (runs/bench_mutants.rst).
+       (run record "Bench coverage and mutants").
 
 Change 1, the spike enable
 --------------------------

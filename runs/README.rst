@@ -55,9 +55,9 @@ Notes on the rows:
 
 - npe_partition place 1 used a trial outline of 156.006 x 140.4 um and gave
   the growth from synthesis to placement from which the final outline was
-  derived (npe_partition_place_1.rst).
+  derived ("npe_partition placement 1: outline").
 - npe_partition place 2 is the Kogge-Stone carry map on the final outline of
-  152.604 x 140.4 um (npe_partition_place_2.rst).
+  152.604 x 140.4 um ("npe_partition placement 2: adder architecture").
 - npe_partition place 3 is the same flow with the routing layers of each level
   set from flow/layers.tcl, on the RTL of that commit. Its summary reads 53.7%
   utilization and 14.6% SLVT cells.
@@ -65,58 +65,58 @@ Notes on the rows:
   at FF with extracted parasitics, the router's violation count and the DRC
   check's count. Each run routed with no router violation or antenna net,
   and sign-off's DRC, LVS, grid, IR and clock checks passed; run 3 fails only
-  two slew pins and the partition's mutant bar (npe_partition_route_1.rst).
+  two slew pins and the partition's mutant bar ("npe_partition route 1 to 3: hold and slew at sign-off").
   Run 3 reads 55.9% utilization and 0.36% IR drop at 31.5 mW. Route 1's setup
   figure is the final stage's own, as its record says. Run 3 ran on the working tree that 27b92ad then committed with the
   35% slew margin of the next run added (marked with an asterisk).
 - npe_partition route 4 fails only the partition's mutant bar once the slew
   row of run 3 is off the pending list. Its setup slack is thinner than run
   3's, because the second layer RC reads the enable paths optimistic at global
-  route (npe_partition_route_2.rst, npe_partition_correlation.rst).
+  route ("npe_partition route 4 and 5: the sign-off run", "npe_partition RC correlation and stage margins").
 - npe_partition route 5 ran on 940d7d8 with the first layer RC scales put
   back (marked with an asterisk), and failed hold at FF by 0.7 ps on one
   endpoint. Its sign-off was stopped there, before the DRC deck. The flow
   keeps the second scales, and the sign-off database is route 4, rebuilt
-  (npe_partition_route_2.rst).
+  ("npe_partition route 4 and 5: the sign-off run").
 - pawnee_npe route 1 is the top's first sign-off run. Its DRC count is left
   out, because the GDS put the north row of partitions on the south row, and
   the run failed slew at the port buffers by 329 ps; global route 2 moves the
-  port nets onto M7 over the partitions (pawnee_npe_route_1.rst).
+  port nets onto M7 over the partitions ("pawnee_npe route 1: first sign-off of the top").
 - pawnee_npe route 2 failed sign-off on two slew pins and one DRC rule
   (M9.W.5, the 4.8 um M9 straps), and the project's flat timing read
   -26.1 ps at SS on clock-gate enables inside two partitions
-  (pawnee_npe_route_2.rst).
+  ("pawnee_npe route 2: M7 over the partitions").
 - pawnee_npe route 3 is the top's sign-off database. Its first run failed
   only on pending rows that no longer failed, and the second gave SIGNOFF
   PASS; the project's flat timing of both levels still misses by 34.3 ps at
-  SS (pawnee_npe_route_3.rst).
+  SS ("pawnee_npe route 3: the top's sign-off database").
 - npe_partition route 6 and pawnee_npe route 4 are release run 1, a clean
   ``make signoff`` from an empty build folder at 0b89c16, with the partition
   pin budgets and the functional-mode endpoint tables. The partition gave
   SIGNOFF PASS and met every setup margin, the flat timing of both levels
   passed in all six sessions, and the top failed sign-off on one partition
   output 1.07 fF over its 15 fF budget and on its recorded cell area
-  (release_1.rst).
+  ("Release sign-off runs").
 - pawnee_npe route 5 is release run 2, ``make signoff`` on route 6 with the
   top rebuilt from its tree stage, whose repair keeps 20% of capacitance in
   hand (bc83fe3; sign-off steps at 8a80175). Both levels gave SIGNOFF PASS.
-  It is the release 1.0 database (release_1.rst).
+  It is the release 1.0 database ("Release sign-off runs").
 - The rows marked run 3 are release run 3, a clean ``make signoff`` from an
   empty build folder at f09ade5 in 2 h 57 min. It built both databases again,
   equal line for line to route 6 and route 5, and gave SIGNOFF PASS on both
   levels with every own check passing and every stage margin met. They are
-  the release 1.1 databases (release_1.rst).
+  the release 1.1 databases ("Release sign-off runs").
 - npe_partition cts 2 is a trial of one clock tree for the register gates
   and the free registers, rebuilt from the placed database of main at
   af22373, which gave +35.7 ps and +13.0 ps at the same checkpoint. It lost
   10 ps of setup for 4.5 ps of hold and 159 fewer clock buffers, so the flow
-  keeps main's tree (npe_partition_cts_2.rst).
+  keeps main's tree ("npe_partition clock tree 2: gated and free registers on one trunk").
 - npe_partition route 7 is the partition with its spare cells, the hold
   margins checked at the tree and global route, and hold timed from the
   BUFx4 input driver, built at 4 and 6 threads. Both hold margins were met
   (+20.0 ps), the sign-off command passed all 29 checks, and hold at FF rose
   from +0.5 to +12.1 ps. Setup fell to +10.8 ps on the same gated-to-ungated
-  path as route 6's worst (npe_partition_margins.rst).
+  path as route 6's worst ("npe_partition stage margins").
 - pawnee_npe ECO 1 is the ECO stage on sign-off's own parasitics, run on a
   scratch copy of release run 3's routed top whose partition views hold the
   outputs to 11.2 fF in place of 15. Sign-off's extraction showed two
@@ -163,17 +163,17 @@ Notes on the rows:
   route 6. The partition gave SIGNOFF PASS; the top failed only its record
   check, on a setup slack 70 ps better than recorded, and the record was
   renewed at 8331445. Every own check and stage margin passed
-  (release_2.rst).
+  ("Release 1.2 sign-off runs").
 - The rows marked run 5 are release run 5, a clean ``make signoff`` from an
   empty build folder at 5578fb5 in 2 h 58 min at 12 threads, with the
   renewed record. It built route 7 and route 6 again, their final DEFs equal
   to run 4's byte for byte, and gave SIGNOFF PASS on both levels with every
   own check and stage margin passing. They are the release 1.2 databases
-  (release_2.rst).
+  ("Release 1.2 sign-off runs").
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
-  partition with ideal clocks, so they are estimates (pawnee_npe_place_1.rst,
-  pawnee_npe_place_2.rst).
+  partition with ideal clocks, so they are estimates ("pawnee_npe placement 1: the scan enable across two levels",
+  "pawnee_npe placement 2: logic in the spine").
 
 The floorplan and scan targets were checked on the placed databases of
 npe_partition place 3 and pawnee_npe place 2 with ``make check-targets``, which
