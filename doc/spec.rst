@@ -340,19 +340,22 @@ The change in metal
 
 The ECO stage writes the patch against release 1.2's own nets with spare
 cells only, and maps each of its gates onto the nearest free spare that can
-serve its function: an AO22 with its second pair low serves as an AND, an
-XNOR with one input low or an XOR with one input high as an inverter, and
-an AOI22 or OAI22 as the hold mux. A spare must lie within 150 um of the
-point its gate is placed near, or the stage stops and names the nearest free
-spare and its cluster. No cell is added, removed, moved or resized. Only the
-pins of the spares used, the ties they leave and the nets they join change.
+serve its function: an AO22 with its second pair low serves as an AND, and
+with A1 = A2 and B1 = B2 as an OR, an XNOR with one input low or a NAND2 or
+NOR2 with both inputs joined as an inverter, and an AOI22 or OAI22 as the
+hold mux. A spare's unused inputs stay on their tie-low or are joined to the
+gate's own signals; no tie cell gains or loses a connection, and a tie net
+whose spares all move keeps its tie with no load. A spare must lie within
+150 um of the point its gate is placed near, or the stage stops and names
+the nearest free spare and its cluster. No cell is added, removed, moved or
+resized. Only the pins of the spares used and the nets they join or leave
+change.
 
 The changed nets are routed on M2 to M5 with every other wire held, so the
 change alters the masks M1 (the bottom enclosures of new vias), V1, M2, V2,
 M3, V3, M4, V4 and M5, and leaves V5, M6, V6, M7, V7, M8, V8 and M9 as they
 are. The frozen check of the change's sign-off holds those eight layers.
-
-`Scan of the spike enable`_).
+Scan does not reach the enable bits (`Scan of the spike enable`_).
 
 The register, ``spike_enable``, is in ``npe_spine``. The decoder drives
 ``enable_write`` in the cycle it takes a target-01 packet and ``enable_data``

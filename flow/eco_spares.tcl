@@ -82,16 +82,17 @@ proc on_held_layers {net} {
 # its output drives nothing.
 set cells_before [llength [$block getInsts]]
 set free [dict create]
-set tie_high [dict create]
+set tie_nets [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_sp(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> cluster kind number]} {
     continue
   }
-  if {$kind eq "tiehi"} {
-    dict set tie_high sp$cluster $inst
-    continue
-  }
-  if {$kind eq "tielo"} {
+  if {$kind in {tiehi tielo}} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set tie_nets [$inst getName] [$iterm getNet]
+      }
+    }
     continue
   }
   set is_free 1
@@ -291,22 +292,28 @@ dict set free flop [lmap inst [dict get $free flop] {expr {[lsearch -exact [dict
 
 # GATES
 # Each function can be served by several spare kinds: the pin map gives the
-# spare's pin for each pin of the patch, and the listed pins are tied high.
-# Pins of a spare that neither names stay on their ties, low, so that an
-# AO22 with its second pair low is an AND, and an XNOR with one input low or
-# an XOR with one input high an inverter. A mux takes its inputs inverted (D1 when S is high, else D0, and
-# S_N is S inverted) and gives its output true. Gates are mapped in the
-# patch's order. A form further
-# down the list counts as FORM_PENALTY_UM further away, so that a cluster
-# serves a function with its own cell of that kind before another's.
+# spare's pin for each pin of the patch, and the joined map a further spare
+# pin that shares the net of a patch pin. Pins of a spare that neither names
+# stay on their ties, low, so that an AO22 with its second pair low is an AND,
+# and an XNOR with one input low an inverter. A gate's unused inputs are joined
+# to its own signals, never to the cluster's tie-high: an AO22 with A1 = A2 and
+# B1 = B2 is an OR, a NAND2 or NOR2 with both inputs on one net an inverter.
+# Every tie cell so keeps release 1.2's connections. A mux takes its inputs
+# inverted (D1 when S is high, else D0, and S_N is S inverted) and gives its
+# output true. Gates are mapped in the patch's order. A form further down the
+# list counts as FORM_PENALTY_UM further away, so that a cluster serves a
+# function with its own cell of that kind before another's. Among the
+# inverters the lighter inputs come first: INVx2 1.15 fF, XNOR2x2 0.94, INVx4
+# 2.25, a joined NOR2x2 or NAND2x2 3.9.
 set forms {
-  inv   {{inv {A A Y Y}} {inv4 {A A Y Y}} {xnor2 {A A Y Y}} {xor2 {A A Y Y} {B}}}
-  buf   {{buf4 {A A Y Y}} {buf {A A Y Y}} {xor2 {A A Y Y}} {and2 {A A Y Y} {B}}}
+  inv   {{inv {A A Y Y}} {xnor2 {A A Y Y}} {inv4 {A A Y Y}} {nor2 {A A Y Y} {B A}} {nand2 {A A Y Y} {B A}}}
+  buf   {{buf4 {A A Y Y}} {buf {A A Y Y}} {xor2 {A A Y Y}} {and2 {A A Y Y} {B A}} {or2 {A A Y Y} {B A}}}
   buf4  {{buf4 {A A Y Y}}}
+  inv4  {{inv4 {A A Y Y}} {inv {A A Y Y}}}
   nand2 {{nand2 {A A B B Y Y}} {oai22 {A A1 B B1 Y Y}} {aoi22 {A A1 B A2 Y Y}}}
-  nor2  {{nor2 {A A B B Y Y}} {aoi22 {A A1 B B1 Y Y} {A2 B2}} {oai22 {A A1 B A2 Y Y} {B1 B2}}}
+  nor2  {{nor2 {A A B B Y Y}} {aoi22 {A A1 B B1 Y Y} {A2 A B2 B}} {oai22 {A A1 B A2 Y Y} {B1 A B2 B}}}
   and2  {{and2 {A A B B Y Y}} {mux {A A1 B A2 Y Y}}}
-  or2   {{or2 {A A B B Y Y}} {mux {A A1 B B1 Y Y} {A2 B2}}}
+  or2   {{or2 {A A B B Y Y}} {mux {A A1 B B1 Y Y} {A2 A B2 B}}}
   mux   {{aoi22 {S A1 D1 A2 S_N B1 D0 B2 Y Y}} {oai22 {S_N A1 D1 A2 S B1 D0 B2 Y Y}}}
 }
 set logic_gates [lmap gate $patch_gates {expr {[lindex $gate 1] eq "flop" ? [continue] : $gate}}]
@@ -316,7 +323,7 @@ foreach gate $logic_gates {
   }
 }
 set pin_map [dict create]
-set tied_high [dict create]
+set joined [dict create]
 foreach gate $logic_gates {
   lassign $gate name function anchor connections
   set point [anchor_point $anchor]
@@ -324,7 +331,7 @@ foreach gate $logic_gates {
   set best_distance 1e12
   set penalty 0
   foreach form [dict get $forms $function] {
-    lassign $form kind map high
+    lassign $form kind map
     incr penalty $form_penalty
     if {![dict exists $free $kind]} {
       continue
@@ -346,10 +353,10 @@ foreach gate $logic_gates {
     regexp {^spare_(sp\d+)_} [$best getName] -> cluster
     fail "gate $name needs a spare for $function within [um $reach] um of [join $anchor { }]; the nearest free one, [$best getName] in cluster $cluster, is [um $best_reach] um away"
   }
-  lassign $best_form kind map high
+  lassign $best_form kind map join
   dict set placed $name $best
   dict set pin_map $name $map
-  dict set tied_high $name $high
+  dict set joined $name $join
   dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
 }
 
@@ -415,24 +422,13 @@ proc checked_net {net} {
 }
 
 proc target_net {name inst} {
-  global block tie_high
+  global block
   if {[llength $name] == 2} {
     lassign $name kind argument
     if {$kind eq "tree"} {
       return [tree_net $argument $inst]
     }
     return [checked_net [link_net $kind $argument]]
-  }
-  if {$name eq "hi"} {
-    regexp {^spare_(sp\d+)_} [$inst getName] -> cluster
-    set tie [dict get $tie_high $cluster]
-    set net [[lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block se_hi_$cluster]
-      [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $net
-      touch $net
-    }
-    return $net
   }
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -447,12 +443,6 @@ proc target_net {name inst} {
 # The spares, their ties and the tie nets are dont_touch, which blocks any
 # connection, so the flag is lifted for the changes and set again after them.
 set held {}
-dict for {cluster tie} $tie_high {
-  if {[$tie isDoNotTouch]} {
-    lappend held $tie
-    $tie setDoNotTouch 0
-  }
-}
 set moves {}
 foreach gate $patch_gates {
   lassign $gate name function anchor connections
@@ -465,14 +455,19 @@ foreach gate $patch_gates {
     continue
   }
   set map [dict get $pin_map $name]
+  set nets [dict create]
   foreach {pin net_name} $connections {
     if {![dict exists $map $pin]} {
       fail "gate $name has no pin $pin for $function"
     }
-    lappend moves [list $inst [dict get $map $pin] [target_net $net_name $inst]]
+    dict set nets $pin [target_net $net_name $inst]
+    lappend moves [list $inst [dict get $map $pin] [dict get $nets $pin]]
   }
-  foreach pin [dict get $tied_high $name] {
-    lappend moves [list $inst $pin [target_net hi $inst]]
+  foreach {spare_pin pin} [dict get $joined $name] {
+    if {![dict exists $nets $pin]} {
+      fail "gate $name joins $spare_pin to $pin, which it does not connect"
+    }
+    lappend moves [list $inst $spare_pin [dict get $nets $pin]]
   }
 }
 foreach entry $patch_pins {
@@ -515,6 +510,14 @@ foreach object $held {
 # CHECKS
 if {[llength [$block getInsts]] != $cells_before} {
   fail "the cell count changed from $cells_before to [llength [$block getInsts]]"
+}
+dict for {name net} $tie_nets {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne $net} {
+      fail "tie cell $name is no longer on its release 1.2 net"
+    }
+  }
 }
 dict for {name net} $touched {
   set drivers 0

@@ -34,3 +34,21 @@ pawnee_npe,setup_slack_ns,0.100307
 pawnee_npe,synth_cells,7504
 pawnee_npe,timed_endpoints,12248
 pawnee_npe,wire_length_um,137240
+pawnee_npe_spike_enable,bench_event_cycles,1.987
+pawnee_npe_spike_enable,bench_event_latency_cycles,3
+pawnee_npe_spike_enable,bench_power_from_ns,18695
+pawnee_npe_spike_enable,bench_power_to_ns,29581
+pawnee_npe_spike_enable,bench_timestep_cycles,548
+pawnee_npe_spike_enable,cell_area_um2,2069.73
+pawnee_npe_spike_enable,core_area_um2,210968
+pawnee_npe_spike_enable,die_area_um2,212022
+pawnee_npe_spike_enable,excepted_endpoints,564
+pawnee_npe_spike_enable,exceptions,8
+pawnee_npe_spike_enable,hold_slack_ns,0.014578
+pawnee_npe_spike_enable,max_delays_ns,1
+pawnee_npe_spike_enable,period_ns,1
+pawnee_npe_spike_enable,power_mw,254.684
+pawnee_npe_spike_enable,setup_slack_ns,0.068806
+pawnee_npe_spike_enable,synth_cells,7539
+pawnee_npe_spike_enable,timed_endpoints,12256
+pawnee_npe_spike_enable,wire_length_um,141322

@@ -37,13 +37,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch changes the pins of 152 nets: 85 new ones, 58 of the base routed
-# again whole and 9 spare tie nets left without a load (reports/eco_patch.nets
-# and the stage's log). The route may release one held net in each of its
-# two further tries.
+# The patch changes the pins of 148 nets: 80 new ones, 59 of the base routed
+# again whole (20 of them spare tie nets that keep a load) and 9 spare tie
+# nets left without a load (reports/eco_patch.nets and the stage's log). The
+# route may release one held net in each of its two further tries.
 [[goal]]
 figure = "nets_rerouted"
-max = 154
+max = 150
 
 # The partition is hardened once and placed eight times. Its views are
 # written from its own final database by flow/abstract.tcl, one corner a

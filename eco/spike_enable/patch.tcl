@@ -21,12 +21,15 @@
 # The head mux drives its bits from xp33 cells. Bits 0 and 2 are taken from
 # their BUFx2 copies, and bits 1, 3, 4 and 5 through spare buffers beside the
 # mux. Bits 6 and 7 have no single net, so each is the OR of its three
-# partial terms, made inverted beside the mux.
+# partial terms, made inverted beside the mux. A NOR2x2 input is four times
+# an OR2's, so bit 7's NOR takes the one xp5 term, _05146_: on an OAI22xp33
+# term it put 330.7 ps of slew on the net at SS, against 320. Bit 7 is mapped
+# first and takes the cluster's OR2, since its two xp33 terms are the weaker.
 set patch_data {
+  {data7_low  or2  {net _05142_} {A _05142_ B _05143_ Y se_data7_low}}
+  {data7      nor2 {net _05146_} {A _05146_ B se_data7_low Y se_data_n7}}
   {data6_low  or2  {net _05148_} {A _05148_ B _05149_ Y se_data6_low}}
   {data6      nor2 {net _05150_} {A se_data6_low B _05150_ Y se_data_n6}}
-  {data7_low  or2  {net _05146_} {A _05146_ B _05143_ Y se_data7_low}}
-  {data7      nor2 {net _05142_} {A se_data7_low B _05142_ Y se_data_n7}}
 }
 foreach bit {1 3 4 5} source {_05176_ _05166_ _05161_ _05156_} {
   lappend patch_data [list data$bit buf [list net $source] [list A [list tree $source] Y se_data_n$bit]]
@@ -53,26 +56,32 @@ set patch_decode {
 # Each bit holds its value, loads the packet's bit on a write, and is set by
 # the core reset and by scan_en. The flop has only QN (se_off, the bit
 # inverted), and the hold mux takes the data and the bit inverted. Each pair
-# of bits shares an inverted write beside its flops. The set is made once
+# of bits shares an inverted write beside its flops, mapped ahead of the
+# pair's other inverters so that it takes the lightest input: the write runs
+# to four clusters, and a NOR2x2 with joined inputs (3.9 fF) in sp3 put 332.6
+# ps of slew on it at SS, against 320. The set is made once
 # beside the core reset's buffers and runs to the bits through a buffer. The
 # flops of pairs 0/7 and 3/4 sit at the centre, about 200 um from their link
 # gates, which they drive through a buffer in the cluster midway (sp2, sp7).
+# Bit 4's NAND2 lands in sp7, 132 um from its flop, since sp5's two serve bit
+# 3 and the decode, so its inverted keep is driven by an INVx4: from an
+# XNOR2x2 the write to bit 4 kept 7.5 ps of setup slack at SS.
 set far_bits {0 7 3 4}
 set patch_holds {}
 set patch_bits {}
 foreach {south north} {0 7 1 6 2 5 3 4} {
+  lappend patch_bits [list write_inv$south inv [list gate bit$south] [list A se_write Y se_write_n$south]]
   foreach bit [list $south $north] {
     lappend patch_holds [list hold$bit mux [list gate bit$bit] \
       [list S se_write D1 [lindex $data_n $bit] S_N se_write_n$south D0 se_off$bit Y se_keep$bit]]
     lappend patch_bits \
-      [list keep_inv$bit inv [list gate bit$bit] [list A se_keep$bit Y se_keep_n$bit]] \
+      [list keep_inv$bit [expr {$bit == 4 ? "inv4" : "inv"}] [list gate bit$bit] [list A se_keep$bit Y se_keep_n$bit]] \
       [list next$bit nand2 [list gate bit$bit] [list A se_keep_n$bit B se_set_n_[expr {$bit in {0 7 1 6} ? "west" : "east"}] Y se_next$bit]]
     if {$bit in $far_bits} {
       set midway [expr {$bit in {0 7} ? "sp2" : "sp7"}]
       lappend patch_bits [list off_buf$bit buf [list cluster $midway] [list A se_off$bit Y se_off_link$bit]]
     }
   }
-  lappend patch_bits [list write_inv$south inv [list gate bit$south] [list A se_write Y se_write_n$south]]
 }
 
 set patch_flops {}
