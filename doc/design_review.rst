@@ -270,8 +270,8 @@ from release run 5.
      - Sign-off ``equiv`` (the patched netlist against rev B's synthesis)
        and ``rtl`` (against rev B's RTL). Sign-off ``frozen``, with no cell
        added, removed, moved or resized. The ECO stage's mapping, shown to
-       fail once on a cell type with no spare in reach. On trials 4 and 6
-       of the change (run record "pawnee_npe rev B: the spike enable in
+       fail once on a cell type with no spare in reach. On trials 4, 6 and
+       9 of the change (run record "pawnee_npe rev B: the spike enable in
        metal") ``equiv``, ``rtl`` and ``frozen`` passed, and the mapping
        refused eleven muxes at the decoder, naming ``spare_sp7_aoi22_0`` in
        cluster ``sp7`` at 193.2 um.
@@ -288,8 +288,8 @@ from release run 5.
        the ready link to each ``spk_ready`` at least +165 ps (bus 4), and the
        engine number's write path from the event FIFO +349 ps. Hold at FF
        had at least +50 ps on the valid links (bus 1) and +115 ps on the
-       ready links. On trial 6 the ready links kept +119.9 ps at SS and the
-       valid links +466.4 ps, and sign-off ``slack`` passed.
+       ready links. On trial 9 the ready links kept +119.3 ps at SS and the
+       valid links +467.3 ps, and sign-off ``slack`` passed.
    * - C3
      - A bit hung on a gated clock leaf gets no edge after reset and keeps
        its power-up value, so an engine that never writes the enable can
@@ -316,8 +316,14 @@ from release run 5.
        patched netlist that shifts and then captures, with the bits at one
        after the shift. The note on the 8 untested bits in the
        specification ("Scan of the spike enable"). The scan-shift bench
-       passed on trial 4 and the four-state run on rev B's RTL; the
-       four-state run on the patched netlist is not written yet.
+       passed on trial 4 and the four-state run on rev B's RTL. The
+       four-state run on the patched netlist (scripts/xshift.sh, make step
+       xshift-pawnee_npe_spike_enable) shifts with every register unknown
+       and no reset, with the partitions modelled by their ports; on trial
+       9 the bits were at one from the shift's first core edge and the 48
+       captures behind them known after the capture. With the set's
+       ``scan_en`` input tied low in a copy of that netlist it failed, the
+       bits unknown from 36 ns on.
 
 The review also checked these cases and found each of them closed by the
 rules of rev B:

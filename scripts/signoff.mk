@@ -11,7 +11,7 @@ SE := pawnee_npe_spike_enable
 SIGNOFF_STEPS := build-npe_partition correlation margins build-pawnee_npe run-npe_partition run-pawnee_npe \
   scan-npe_partition scan-pawnee_npe xcheck vt-npe_partition vt-pawnee_npe utilization \
   flat-timing ir-total clock-tree \
-  build-$(SE) eco-spares-refusal run-$(SE) paths-$(SE) scan-$(SE) xcheck-$(SE) vt-$(SE) flat-timing-$(SE) ir-total-$(SE) clock-tree-$(SE)
+  build-$(SE) eco-spares-refusal run-$(SE) paths-$(SE) scan-$(SE) xshift-$(SE) xcheck-$(SE) vt-$(SE) flat-timing-$(SE) ir-total-$(SE) clock-tree-$(SE)
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -97,6 +97,12 @@ signoff-xcheck:
 signoff-scan-$(SE):
 	TECH_SETUP=$(SIGNOFF_TECH) LEVEL=pawnee_npe INPUT=build/signoff/$(SE)/layout/final.v \
 	  PARTITION_INPUT=build/signoff/npe_partition/layout/final.v SCAN_DIR=build/checks/scan/$(SE) bash scripts/scan_shift.sh
+
+# Four-state shift and capture of the patched top: the enable bits at one
+# from the shift's first edge, and the captures behind them known.
+signoff-xshift-$(SE):
+	TECH_SETUP=$(SIGNOFF_TECH) INPUT=build/signoff/$(SE)/layout/final.v PARTITION_LEF=build/abstract/npe_partition.lef \
+	  XSHIFT_DIR=build/checks/xshift/$(SE) bash scripts/xshift.sh
 
 signoff-xcheck-$(SE):
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory revb-src
