@@ -53,6 +53,11 @@ trial patch                                        spares nets  route   SS setup
       beside the head mux
 5     one set for all bits through one BUF4        79     143   2 tries +53.8    +14.5   5
 6     one set, through a BUF4 on each side         80     144   2 tries +61.9    +14.3   3
+7     bit 7's NOR2 on its xp5 term, unused inputs  80     138   1 try   +84.3    +16.5   4
+      joined to the gate's signals, no tie-high
+8     each pair's write inverter mapped first,     80     139   1 try   +7.5     +14.6   0
+      lighter inverters first
+9     bit 4's inverted keep on an INVx4            80     139   1 try   +68.8    +14.6   0
 ===== ============================================ ====== ===== ======= ======== ======= =====
 
 - Trial 1 read the head mux's xp33 nets wherever its gates landed (slews up
@@ -70,23 +75,43 @@ trial patch                                        spares nets  route   SS setup
 - Trial 6's three pins are one net: the head mux's partial term of bit 7 for
   entries 3 and 7 (``_05142_``, an OAI22xp33), which now also reaches the
   data gate 23.6 um away in sp4, at 330.7 ps against 320 at SS. In trial 4
-  the same tap read under the limit with another route.
+  the same tap read under the limit with another route. Its sign-off also
+  counted the 5 spare tie-highs that the patch connected as added cells
+  (below).
+- Trial 7 puts bit 7's NOR2x2 (1.9 fF an input, four times an OR2's) on the
+  one xp5 term, ``_05146_``, and the OR2 on the two xp33 terms, and maps bit
+  7 ahead of bit 6. A gate's unused inputs are now joined to its own
+  signals (an AO22 with A1 = A2 and B1 = B2 is an OR; a NOR2 or NAND2 with
+  both inputs joined an inverter) instead of a tie-high, and the XOR2 with
+  one input high is no longer an inverter form. The four pins over were the
+  write net's far end in sp3 (332.6 ps), where pair 1/6's write inverter had
+  become a joined NOR2x2 (3.9 fF) in place of trial 6's XOR2 (0.9 fF).
+- Trial 8 maps each pair's write inverter ahead of its other inverters and
+  orders the inverter forms by input load (INVx2, XNOR2x2, INVx4, then the
+  joined gates). No pin was over, but setup fell to +7.5 ps on the write to
+  bit 4: its inverted keep, now an XNOR2x2, drove the 132 um to its NAND2 in
+  sp7 (22 fF, 117 ps of slew).
+- Trial 9 drives bit 4's inverted keep with an INVx4 (+68.8 ps).
 
-Every route's first try ended with one short on M2 at (294.0, 162.6) um
-between a changed net and the held ``cmd_data[21]``, which passes over a pin
-of ``spare_sp4_mux_0``, and 24 to 64 passes did not clear it. The stage now
-releases a held net that the router's report names against a changed net
-and routes again with it (flow/eco_route_blockers.tcl). The second try ended
-with 0 violations in every trial, in 7 to 11 minutes at 8 to 12 threads.
+In trials 1 to 6 every route's first try ended with one short on M2 at
+(294.0, 162.6) um between a changed net and the held ``cmd_data[21]``, which
+passes over a pin of ``spare_sp4_mux_0``, and 24 to 64 passes did not clear
+it. The stage now releases a held net that the router's report names against
+a changed net and routes again with it (flow/eco_route_blockers.tcl). The
+second try ended with 0 violations in every one of those trials, in 7 to 11
+minutes at 8 to 12 threads. In trials 7 to 9 that AO22 serves bit 6's OR
+with all four inputs joined, and the first try ended with 0 violations (6.5
+to 8.6 minutes at 12 threads).
 
-Trial 6
+Trial 9
 -------
 
-The patch of trial 6 is the committed one. It uses 80 spares: 8 flops, 16
+The patch of trial 9 is the committed one. It uses 80 spares: 8 flops, 16
 gates in each of sp3 and sp6 (a pair's bits and its link gates), 17 in sp4
 (bits 0 and 7 and the data), 14 in sp5 (bits 3 and 4 and the decode), 6 in
 each of sp1 and sp8 (link gates), 2 in sp2 and 3 in sp7 (the far bits'
 buffers and bit 4's last NAND2). The integration notes list them by name.
+No tie cell gains or loses a connection.
 
 ======= ================== ================================ ==================
 bit     flop               clock leaf                       from its driver
@@ -101,38 +126,42 @@ bit     flop               clock leaf                       from its driver
 7       spare_sp4_flop_1   clknet_leaf_1_clk_core_regs      9.7 um
 ======= ================== ================================ ==================
 
-The patch changed the pins of 152 nets: 85 new, 58 of the base routed again
-whole, and 9 spare tie nets left without a load and removed. The route
-released one held net (``cmd_data[21]``), so 144 nets were routed, on M2 to
-M5 (1,821.7 um of M2, 831.3 of M3, 2,033.1 of M4 and 196.0 of M5, with 459
-V1, 1,423 V2, 923 V3 and 185 V4 cuts). The masks that change are M1 (the
-bottom enclosures of the new V1 cuts), V1 to V4 and M2 to M5; V5 and M6 to
-M9 with their vias are held, and the frozen check confirmed them.
+The patch changed the pins of 148 nets: 80 new, 59 of the base routed again
+whole (20 of them spare tie-low nets that keep a load), and 9 spare tie-low
+nets left with no load, which keep their ties and have nothing to route. The
+route took one try: 139 nets on M2 to M5 (1,674.5 um of M2, 812.2 of M3,
+2,111.5 of M4 and 202.3 of M5, with 453 V1, 1,310 V2, 942 V3 and 216 V4
+cuts), 0 violations, in 513 s at 12 threads. The masks that change are M1
+(the bottom enclosures of the new V1 cuts), V1 to V4 and M2 to M5; V5 and
+M6 to M9 with their vias are held, and the frozen check confirmed them.
 
 The worst paths through the change, on sign-off's extraction of each
 database (make paths-pawnee_npe_spike_enable):
 
-=================================== =============== ==============
-path                                release run 5   trial 6
-=================================== =============== ==============
-valid links, setup at SS            +513.7 (bus 7)  +466.4 (bus 7)
-ready links, setup at SS            +165.3 (bus 4)  +119.9 (bus 4)
-valid links, hold at FF             +50.0 (bus 1)   +89.9 (bus 1)
-ready links, hold at FF             +114.9 (bus 5)  +84.3 (bus 5)
-write, setup at SS                  +511.8 (engine  +239.7 (bit 4)
+=================================== =============== ===============
+path                                release run 5   trial 9
+=================================== =============== ===============
+valid links, setup at SS            +513.7 (bus 7)  +467.3 (bus 7)
+ready links, setup at SS            +165.3 (bus 4)  +119.3 (bus 4)
+valid links, hold at FF             +50.0 (bus 1)   +88.6 (bus 1)
+ready links, hold at FF             +114.9 (bus 5)  +89.4 (bus 5)
+write, setup at SS                  +511.8 (engine  +246.1 (bit 4)
                                     number)
-write, hold at FF                   +43.8 (engine   +37.3 (bit 2)
+write, hold at FF                   +43.8 (engine   +37.5 (bit 2)
                                     number)
-from the bits, setup at SS          none            +126.0 (to
-                                                    partition 4)
-=================================== =============== ==============
+from the bits, setup at SS          none            +151.6 (to
+                                                    partition 7)
+=================================== =============== ===============
 
 Bit 4's write is the worst because its last NAND2 sits in sp7, 132 um from
-its flop: sp5's two NAND2s serve bit 3 and the decode.
+its flop: sp5's two NAND2s serve bit 3 and the decode. Trial 6 had +239.7
+ps there, and +119.9, +466.4 and +37.3 ps on the ready links, the valid
+links and the write hold. The worst slew of the change is bit 6's partial
+term ``_05148_`` on the joined AO22, 299.8 ps against 320 at SS.
 
-.. image:: img/pawnee_npe_spike_enable_trial6.png
+.. image:: img/pawnee_npe_spike_enable_trial9.png
    :width: 640
-   :alt: rev B trial 6: the spares in use in magenta, the free ones in green
+   :alt: rev B trial 9: the spares in use in magenta, the free ones in green
 
 Sign-off of trial 6
 -------------------
@@ -166,19 +195,48 @@ mode, 254.7 mW, IR drop 1.11%. The frozen check found the ports, placement,
 base layers, pins, pin order, outline and clock tree kept, with the eight
 flops as its only exception, and M6 to M9 with V5 to V8 unchanged.
 
-- The three pins over are the one net described under the trials. They
-  stand in signoff/pending.
+- The three pins over are the one net described under the trials; trial 7
+  moved that tap.
 - The start and final DEFs of the frozen check hold the same 86,214
   components byte for byte, yet the goals count 5 cells added and 9
   removed. The 5 are the spare tie-high cells that the patch connects, open
   in release 1.2, and the 9 the spare tie-low cells whose emptied nets the
   stage removed, so the count treats a cell with no connection as absent.
-  The stage now keeps the emptied tie nets. The tie-high count stands in
-  signoff/pending as a fault of the count.
+  The stage now keeps the emptied tie nets, and since trial 7 no spare
+  input is moved onto a tie-high, so no tie cell gains or loses a
+  connection.
 - The ceiling of 136 rerouted nets was the first trial's. It is now derived
   from the patch: 152 nets whose pins change and one held net for each of
-  the route's two further tries, 154 (153 measured).
-- The record row comes with the change's first clean-clone run.
+  the route's two further tries, 154 (153 measured). Trial 9's patch
+  changes 148 nets, so the ceiling is now 150.
+- The record row was missing.
+
+Sign-off of trial 9
+-------------------
+
+``signoff run signoff/pawnee_npe_spike_enable.toml -j 12 --record`` on trial
+9, in 29 min 31 s, ended::
+
+    SIGNOFF PASS pawnee_npe_spike_enable: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+    PASS  electrical   13 of 13 items passed
+    PASS  frozen       16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  goals        9 of 9 items passed
+    figures: ... setup_slack_ns=0.068806 hold_slack_ns=0.014578 power_mw=254.68 wire_length_um=1.4132e+05 synth_cells=7539
+
+The goals: cells added, removed, moved and resized 0 each, nets rerouted 147
+against 150. The worst slew, 299.8 ps at SS (``spare_sp4_mux_0/A2``). The
+run wrote the change's 18 rows of runs/signoff.csv, which the clean-clone
+run compares with. The lock was not compared in that scratch folder.
+
+A check of the stage was seen to fail once on a bad input: the committed
+patch with one tie-low cell moved to a new net stopped with ``CHECK FAILED
+eco_patch: tie cell spare_sp5_tielo_0 is no longer on its release 1.2 net``.
 
 A run on trial 4 had passed the same checks up to its DRC, which was stopped,
 but for one pin over its slew limit: the set gate of pair 1/6, which landed
@@ -201,11 +259,14 @@ Not run or not met
 
 - No clean-clone `make signoff` has built the change, and no
   `signoff run --release` has run on it.
-- The shift-then-capture four-state run on the patched netlist is not
-  written; the four-state run covers rev B's RTL only.
 - The mapping could not keep every gate beside what it reads: bit 4's last
-  NAND2 sits 132 um from its flop, and the data tap of bit 7 is the one net
-  over its slew limit.
+  NAND2 sits 132 um from its flop, since sp5's two NAND2s serve bit 3 and
+  the decode.
+- The four-state shift and capture models the partitions by their ports
+  (every output known, a spike offered on every cycle), so it judges the
+  top's captures and the partition pins behind the bits, not the
+  partitions' own registers.
+- The project's own checks have not run on trial 9; they ran on trial 6.
 - The trials ran with make told not to remake release run 5's databases,
   and the second route tries of trials 2, 3 and 5 were started by hand with
   the script that the stage now runs.
