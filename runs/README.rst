@@ -49,6 +49,9 @@ rev B trial 3                d4125a5* ECO, final    -289.0   -779.7   +34.0   0 
 rev B trial 4                76a2e70* ECO, final    +51.9    0.0      +34.9   0        0     n/a
 rev B trial 5                ef1b028* ECO, final    +53.8    0.0      +37.4   0        0     n/a
 rev B trial 6                ef1b028  ECO, final    +61.9    0.0      +38.9   0        0     n/a
+rev B trial 7                13747ed* ECO, final    +84.3    0.0      +41.5   0        0     n/a
+rev B trial 8                13747ed* ECO, final    +7.5     0.0      n/a     0        0     n/a
+rev B trial 9                2c2e0e6  ECO, sign-off +68.8    0.0      +39.1   0        0     2,069.7
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -146,11 +149,12 @@ Notes on the rows:
   list. It buffered 6 outputs, rerouted the 13 stripped nets and no other,
   routed to 0 violations in 17 min, and the sign-off command's electrical,
   routing and timing checks passed on the result (same record).
-- rev B trial 1 to 6 are the spike enable's ECO stage on a scratch copy of
+- rev B trial 1 to 9 are the spike enable's ECO stage on a scratch copy of
   release run 5's databases, the final stage's own timing at SS ("pawnee_npe
   rev B: the spike enable in metal"). A starred commit ran with the patch of
   the next commit still uncommitted. The DRC column counts the held route's
-  router violations after its last try.
+  router violations after its last try. Trial 8's hold report was not kept.
+  Trial 9 also went through the sign-off command (SIGNOFF PASS).
 - pawnee_npe held route 1 and 2 are the held-wire route on scratch copies of
   release run 5's top: 60 stripped nets routed again in 956 s, and three
   spares reconnected (12 nets) in 315 s, at 4 threads with a scratch session
