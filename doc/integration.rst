@@ -289,7 +289,10 @@ its power-up value.
 The tables below are written by scripts/spare_table.tcl from each level's
 final database (``make doc-pins``), and list a spare that a change has used.
 Rev B makes the spike enable from spares of the top's spine clusters, so the
-top's table for rev B is written from the patched top's final database.
+top's table for rev B is written from the patched top's final database. Rev B
+leaves every tie cell's connections as they were: an input that a gate does
+not use stays on its tie-low or is joined to one of the gate's own signals,
+and no tie-high is connected.
 
 .. include:: generated/spares_npe_partition.rst
 
