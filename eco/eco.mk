@@ -107,7 +107,9 @@ patch-$(SE_NAME): $(SE_DIR)/5_1_patch.odb
 route-$(SE_NAME): $(SE_DIR)/5_2_route.odb
 final-$(SE_NAME): $(SE_DIR)/6_final.odb
 
-$(SE_DIR)/5_1_patch.stamp: $(SE_DIR)/base.txt FORCE
+# Rev B's synthesis, sign-off's equivalence reference, comes first, so the
+# stage builds it from a clean build folder too.
+$(SE_DIR)/5_1_patch.stamp: $(SE_DIR)/base.txt $(SE_DIR)/1_synth.v FORCE
 	$(call write_stamp,$(TOP_DIR)/6_final.odb $(TOP_OPENROAD_INPUTS) eco/spike_enable/patch.tcl flow/eco_spares.tcl,$(SPARE_REACH_UM) $(LEAF_REACH_UM) $(LATENCY_WINDOW_PS) $(FORM_PENALTY_UM) $(SE_HELD_LAYERS))
 
 # The flops that the query chose must be those that the change's sign-off

@@ -67,6 +67,7 @@ signoff-build-pawnee_npe:
 signoff-build-$(SE):
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) final-$(SE)
 	@test -f build/$(SE)/6_final.gds || { echo "build $(SE): FAIL, no build/$(SE)/6_final.gds"; exit 1; }
+	@test -f build/$(SE)/1_synth.v || { echo "build $(SE): FAIL, no rev B synthesis build/$(SE)/1_synth.v"; exit 1; }
 	@echo "build $(SE): PASS, build/$(SE)/6_final.gds"
 
 signoff-eco-spares-refusal:

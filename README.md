@@ -61,30 +61,32 @@ clean `make signoff` that gave SIGNOFF PASS on both levels.
 
 RTL freeze is declared at d60472b: the RTL has not changed since.
 
-Rev B, the spike enable
------------------------
+Release 1.3
+-----------
 
-Rev B adds an 8-bit partition spike enable (an engine packet with target
-01) to release 1.2 as a metal-only change on the top's spare cells, with
-release 1.2's base layers frozen. The RTL and bench changes are patches in
+Release 1.3 is declared at 5ae669d: release 1.2's base with rev B's
+partition spike enable (an engine packet with target 01 loads it; a
+partition whose bit is 0 keeps running and its spikes are dropped) made in
+metal on the top's spare cells. The partition and every cell of the top are
+release 1.2's; only M1 via enclosures, V1 to V4 and M2 to M5 change, and V5
+and M6 to M9 with their vias are release 1.2's.
+
+Its `make signoff` run, from a fresh clone of 5ae669d with no build folder
+and an empty HOME at 12 threads (release run 6, run record "Release 1.3
+sign-off run"), RUN6_SUMMARY
+
+How the change is made: the RTL and bench changes are patches in
 `eco/spike_enable`, which make applies to a copy, so the release's own files
 still build the base. The ECO stage checks the rebuilt base against release
-1.2's DEF digests, maps the patch onto the nearest free spares, routes only
-the changed nets on M2 to M5 with every other wire held, and writes the
-patched top, which has its own sign-off configuration
-(`signoff/pawnee_npe_spike_enable.toml`) with a frozen table and its own
-goals. `make signoff` builds and signs off the base and then the change, and
-`make handoff` builds the views of the patched top.
-
-Release 1.3 is not declared. The change has run only on a copy of release
-run 5's databases (run record "pawnee_npe rev B: the spike enable in
-metal"). There, sign-off of its sixth trial passed 27 checks, among them the
-frozen check, equivalence against rev B's synthesis, the bench on the
-patched netlist, DRC and LVS, and failed three: one net 10.7 ps over its
-slew limit at SS, a count of spare ties as added and removed cells where
-the component lists are equal, and the missing record row. Every check of
-the project's own passed on it. These misses stand in `signoff/pending`. No
-clean-clone `make signoff` has built the change yet.
+1.2's DEF digests on both levels, synthesizes rev B as the equivalence
+reference, maps the patch, written against release 1.2's nets, onto the
+nearest free spares (80 of 240), routes only the changed nets on M2 to M5
+with every other wire held, and writes the patched top. It has its own
+sign-off configuration (`signoff/pawnee_npe_spike_enable.toml`) with a frozen
+table and goals of no cell added, removed, moved or resized, and at most 150
+nets rerouted (run record "pawnee_npe rev B: the spike enable in metal").
+`make handoff` builds the views of the patched top by default, and
+`HANDOFF_TOP=base` those of release 1.2.
 
 Targets and results
 -------------------
@@ -159,8 +161,16 @@ Known weaknesses
   The ECO stage's DRT-1231 comes from a kept wire on a pin whose access
   points lie just across the edge of a router tile. It does not occur in the
   held route, where no kept net reaches the router with its pins
-  ("pawnee_npe held-wire route"). The DRC deck, LVS and timing were not run
-  on these results, and the rev B change has not been made with it yet.
+  ("pawnee_npe held-wire route"). Rev B's change is routed this way: 139
+  nets in one try, with M6 to M9 held and confirmed by the frozen check.
+- Rev B's mapping could not keep every gate beside what it reads: bit 4's
+  last NAND2 sits in sp7, 132 um from its flop, since sp5's two NAND2s serve
+  bit 3 and the decode (write setup +246.1 ps at SS). The worst slew of the
+  change is 299.8 ps against 320 at SS, on a partial term of the head mux
+  that an AO22 with joined inputs reads.
+- The four-state shift and capture of the patched top models the partitions
+  by their ports, so it judges the top's captures and the partition pins
+  behind the enable bits, not the partitions' own registers.
 - The timing exceptions, each with its reason in the constraints:
   - `scan_en` is held by case analysis in both sign-off modes, low in func and
     high in shift. The engine's bench fails if `scan_en` rises in a
@@ -191,8 +201,8 @@ level. `make model` also needs the Debian package rumur.
 | `make correlate-npe_partition`, `make margins-npe_partition` | the RC correlation and stage margins of the routed partition |
 | `make correlate-short-npe_partition` | the RC correlation against the global-route estimate with the nets under 5 um from their Steiner tree, flow unchanged |
 | `make check-targets` | floorplan and scan targets of the placed levels |
-| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each, and the project's own checks; 2 h 58 min from an empty build folder at 12 threads (release run 5) |
-| `make handoff` | the hand-off views of both levels into build/handoff |
+| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each and the project's own checks, then rev B's change on the rebuilt top with its sign-off and own checks; RUN6_WALL from an empty build folder at 12 threads (release run 6) |
+| `make handoff` | the hand-off views of the partition and of the patched top (release 1.3) into build/handoff; `HANDOFF_TOP=base` for release 1.2's top |
 | `make doc-pins`, `make doc-pictures` | the pin and spare tables and the layout pictures of the integration notes |
 | `make model` | Murphi model check of the slot pipeline |
 
@@ -204,7 +214,10 @@ Hand-off views
 `make handoff` builds the views of both levels for their users into
 `build/handoff`, from the final databases and the sign-off outputs
 (`SIGNOFF_OUT_npe_partition` and `SIGNOFF_OUT_pawnee_npe`, by default
-`build/signoff/LEVEL`). It reruns no flow stage when the databases are current.
+`build/signoff/LEVEL`). The top's views are those of the patched top of
+release 1.3 (from `build/pawnee_npe_spike_enable` and its sign-off outputs);
+`HANDOFF_TOP=base` gives release 1.2's. It reruns no flow stage when the
+databases are current.
 
 | view | files per level |
 |---|---|
