@@ -52,6 +52,7 @@ rev B trial 6                ef1b028  ECO, final    +61.9    0.0      +38.9   0 
 rev B trial 7                13747ed* ECO, final    +84.3    0.0      +41.5   0        0     n/a
 rev B trial 8                13747ed* ECO, final    +7.5     0.0      n/a     0        0     n/a
 rev B trial 9                2c2e0e6  ECO, sign-off +68.8    0.0      +39.1   0        0     2,069.7
+rev B, run 6                 26e5132  ECO, sign-off +68.8    0.0      +39.1   0        0     2,069.7
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -174,6 +175,11 @@ Notes on the rows:
   to run 4's byte for byte, and gave SIGNOFF PASS on both levels with every
   own check and stage margin passing. They are the release 1.2 databases
   ("Release 1.2 sign-off runs").
+- rev B, run 6 is release run 6 from a clean clone of 5ae669d: both levels
+  built again equal to release 1.2 and signed off, and the patched top equal
+  byte for byte to trial 9. Its change steps were run again at 26e5132,
+  which adds rev B's synthesis to the stage, and gave SIGNOFF PASS with every
+  own check passing ("Release 1.3 sign-off run").
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates ("pawnee_npe placement 1: the scan enable across two levels",

@@ -11,7 +11,8 @@ writes the final database and GDS. The partition is not touched.
 
 These trials ran in a scratch build on a copy of release run 5's final
 databases (both DEFs equal to release 1.2's digests), with make told not to
-remake the base. No `make signoff` from a clean clone has run the change yet.
+remake the base. Release run 6 then built trial 9's patch from a clean clone
+(run record "Release 1.3 sign-off run").
 
 Where the change went
 ---------------------
@@ -257,8 +258,11 @@ The project's own checks on trial 6 all passed:
 Not run or not met
 ------------------
 
-- No clean-clone `make signoff` has built the change, and no
-  `signoff run --release` has run on it.
+- Release run 6 (run record "Release 1.3 sign-off run") built the change
+  from a clean clone equal byte for byte to trial 9, but without rev B's
+  synthesis, which the stage now makes first; the change's steps passed
+  when run again at that fix in the same build folder. No single clean-clone
+  `make signoff` at one commit has yet passed through the change.
 - The mapping could not keep every gate beside what it reads: bit 4's last
   NAND2 sits 132 um from its flop, since sp5's two NAND2s serve bit 3 and
   the decode.
@@ -266,7 +270,8 @@ Not run or not met
   (every output known, a spike offered on every cycle), so it judges the
   top's captures and the partition pins behind the bits, not the
   partitions' own registers.
-- The project's own checks have not run on trial 9; they ran on trial 6.
+- The project's own checks ran on trial 9's databases in release run 6
+  (run record "Release 1.3 sign-off run"), not in the scratch folder.
 - The trials ran with make told not to remake release run 5's databases,
   and the second route tries of trials 2, 3 and 5 were started by hand with
   the script that the stage now runs.

@@ -61,19 +61,35 @@ clean `make signoff` that gave SIGNOFF PASS on both levels.
 
 RTL freeze is declared at d60472b: the RTL has not changed since.
 
-Release 1.3
------------
+Release 1.3 (not declared)
+--------------------------
 
-Release 1.3 is declared at 5ae669d: release 1.2's base with rev B's
-partition spike enable (an engine packet with target 01 loads it; a
-partition whose bit is 0 keeps running and its spikes are dropped) made in
-metal on the top's spare cells. The partition and every cell of the top are
-release 1.2's; only M1 via enclosures, V1 to V4 and M2 to M5 change, and V5
-and M6 to M9 with their vias are release 1.2's.
+Release 1.3 is to be release 1.2's base with rev B's partition spike
+enable (an engine packet with target 01 loads it; a partition whose bit is
+0 keeps running and its spikes are dropped) made in metal on the top's
+spare cells. The partition and every cell of the top stay release 1.2's;
+only M1 via enclosures, V1 to V4 and M2 to M5 change, and V5 and M6 to M9
+with their vias are release 1.2's.
 
-Its `make signoff` run, from a fresh clone of 5ae669d with no build folder
-and an empty HOME at 12 threads (release run 6, run record "Release 1.3
-sign-off run"), RUN6_SUMMARY
+It is not declared, since no single `make signoff` from a clean clone has
+yet passed on all three configurations. Release run 6 (run record "Release
+1.3 sign-off run"), from a fresh clone of 5ae669d with no build folder and
+an empty HOME at 12 threads, built both levels again equal to release 1.2
+byte for byte and gave SIGNOFF PASS on each, with every check of the
+project's own passing on the base. It then built the patched top without
+synthesizing rev B, so the change's sign-off found neither rev B's sources
+nor its equivalence reference and failed; the run was stopped there. At
+26e5132, which makes the synthesis part of the stage, the change's steps of
+`make signoff` ran again in the same build folder: the patched top (equal
+byte for byte to the first) gave SIGNOFF PASS with 30 checks, among them the
+frozen check (no cell added, removed, moved or resized, 147 nets rerouted
+against 150), equivalence with rev B's synthesis, the bench on the patched
+netlist, DRC and LVS, and the project's own checks on the patched top
+passed (listed in the run record). `signoff run --release` gave SIGNOFF
+PASS on the partition and on release 1.2's top (at 5ae669d) and on the
+patched top (at 26e5132), with the lock compared. `make handoff` built the
+patched top's views. What is missing is one clean-clone run at
+one commit through all three.
 
 How the change is made: the RTL and bench changes are patches in
 `eco/spike_enable`, which make applies to a copy, so the release's own files
@@ -201,7 +217,7 @@ level. `make model` also needs the Debian package rumur.
 | `make correlate-npe_partition`, `make margins-npe_partition` | the RC correlation and stage margins of the routed partition |
 | `make correlate-short-npe_partition` | the RC correlation against the global-route estimate with the nets under 5 um from their Steiner tree, flow unchanged |
 | `make check-targets` | floorplan and scan targets of the placed levels |
-| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each and the project's own checks, then rev B's change on the rebuilt top with its sign-off and own checks; RUN6_WALL from an empty build folder at 12 threads (release run 6) |
+| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each and the project's own checks, then rev B's change on the rebuilt top with its sign-off and own checks; 2 h 58 min for the base (release run 5), about 5 h with the change and a release run beside it (release run 6), from an empty build folder at 12 threads |
 | `make handoff` | the hand-off views of the partition and of the patched top (release 1.3) into build/handoff; `HANDOFF_TOP=base` for release 1.2's top |
 | `make doc-pins`, `make doc-pictures` | the pin and spare tables and the layout pictures of the integration notes |
 | `make model` | Murphi model check of the slot pipeline |
