@@ -27,10 +27,8 @@ ci:
 	bash .ci/run
 
 # FLOORPLAN AND SCAN TARGETS
-# The placed partition always; the top once it has been placed.
+# The placed partition, which is what CI builds. make signoff holds the final
+# databases of every level to the same targets.
 .PHONY: check-targets
 check-targets: build/npe_partition/4_place.odb
 	TECH_SETUP=$(TECH_SETUP) LEVEL=npe_partition INPUT=$< openroad -exit -no_splash scripts/check_targets.tcl
-	if [ -f build/pawnee_npe/4_place.odb ]; then \
-	  TECH_SETUP=$(TECH_SETUP) LEVEL=pawnee_npe INPUT=build/pawnee_npe/4_place.odb openroad -exit -no_splash scripts/check_targets.tcl; \
-	fi

@@ -36,8 +36,8 @@ module npe_step_ctrl
     end
   end
 
-  // done falls in the cycle after the core pin is seen, well ahead of the
-  // delayed reset, which keeps it within three cycles of the pin.
+  // done falls at the edge after the synchronizer shows the core pin, one to
+  // three cycles after the pin, so within four cycles of it.
   always_ff @(posedge clk) begin
     if (reset || core_pin_seen || tick_taken) begin
       done <= 1'b0;

@@ -1,9 +1,13 @@
-# Holds a placed level to the floorplan and scan targets of the specification.
+# Holds a placed or final level to the floorplan and scan targets of the specification.
 # Run as: openroad -exit -no_splash scripts/check_targets.tcl
-# with LEVEL (npe_partition or pawnee_npe), TECH_SETUP and INPUT (a placed .odb).
+# with LEVEL (npe_partition or pawnee_npe), TECH_SETUP and INPUT (a placed or final .odb).
 
 source $::env(TECH_SETUP)
 set level $::env(LEVEL)
+if {![file exists $::env(INPUT)]} {
+  puts "check_targets $level: FAIL, no database $::env(INPUT)"
+  exit 1
+}
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -211,12 +215,15 @@ if {$level eq "npe_partition"} {
   incr checked
 
   # UTILIZATION
-  # (cells, taps and macros) over the core. The outline is sized so that the
-  # routed partition, with tree and repair buffers, reaches 56%: a placed
-  # partition lies a few points below that and never above it.
+  # (cells, taps and macros) over the core, without fill. The outline is sized
+  # so that the routed partition, with tree and repair buffers, reaches 56%: a
+  # placed partition lies a few points below that and never above it.
   set area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
   }
   set core_area [expr {[$core dx] * double([$core dy])}]
@@ -389,7 +396,7 @@ if {[llength $problems]} {
   foreach problem $problems {
     puts "FAIL $problem"
   }
-  puts "check_targets $level: $checked groups, [llength $problems] problems"
+  puts "check_targets $level: FAIL, [llength $problems] problems in $checked groups of $::env(INPUT)"
   exit 1
 }
-puts "check_targets $level: $checked groups, all met"
+puts "check_targets $level: PASS, $checked groups met on $::env(INPUT)"

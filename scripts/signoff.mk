@@ -9,9 +9,9 @@ SIGNOFF_TECH := $(or $(TECH_SETUP),build/tech/tech.tcl)
 SIGNOFF_JOBS ?= 8
 SE := pawnee_npe_spike_enable
 SIGNOFF_STEPS := build-npe_partition correlation margins build-pawnee_npe run-npe_partition run-pawnee_npe \
-  scan-npe_partition scan-pawnee_npe xcheck vt-npe_partition vt-pawnee_npe utilization \
+  scan-npe_partition scan-pawnee_npe targets-npe_partition targets-pawnee_npe xcheck vt-npe_partition vt-pawnee_npe utilization \
   flat-timing ir-total clock-tree \
-  build-$(SE) eco-spares-refusal run-$(SE) paths-$(SE) scan-$(SE) xshift-$(SE) xcheck-$(SE) vt-$(SE) flat-timing-$(SE) ir-total-$(SE) clock-tree-$(SE)
+  build-$(SE) eco-spares-refusal run-$(SE) paths-$(SE) scan-$(SE) targets-$(SE) xshift-$(SE) xcheck-$(SE) vt-$(SE) flat-timing-$(SE) ir-total-$(SE) clock-tree-$(SE)
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -91,6 +91,13 @@ signoff-scan-npe_partition:
 signoff-scan-pawnee_npe:
 	TECH_SETUP=$(SIGNOFF_TECH) LEVEL=pawnee_npe INPUT=build/signoff/pawnee_npe/layout/final.v \
 	  PARTITION_INPUT=build/signoff/npe_partition/layout/final.v bash scripts/scan_shift.sh
+
+# Floorplan, pin and scan targets on each level's final database.
+signoff-targets-npe_partition signoff-targets-pawnee_npe: signoff-targets-%:
+	TECH_SETUP=$(SIGNOFF_TECH) LEVEL=$* INPUT=build/$*/6_final.odb openroad -exit -no_splash scripts/check_targets.tcl
+
+signoff-targets-$(SE):
+	TECH_SETUP=$(SIGNOFF_TECH) LEVEL=pawnee_npe INPUT=build/$(SE)/6_final.odb openroad -exit -no_splash scripts/check_targets.tcl
 
 signoff-xcheck:
 	bash scripts/xcheck.sh
