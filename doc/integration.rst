@@ -209,7 +209,7 @@ release  out of reset 4 cycles after the  out of reset 2 cycles after the
          synchronizer shows the pin high  synchronizer shows the pin high
 ======== ================================ ================================
 
-At the ports, ``ev_ready`` falls within 3 ``clk_noc`` cycles of either pin
+At the ports, ``ev_ready`` falls within 4 ``clk_noc`` cycles of either pin
 and rises within 16 ``clk_noc`` cycles of the later release, once each side
 has seen the other out of reset. ``done`` rises within 300 ``clk_core``
 cycles of the release of ``rst_core_n``, when every partition has cleared its

@@ -265,13 +265,15 @@ released in either order. Overlapping pulses act as both resets.
 what                          ``rst_core_n``    ``rst_noc_n``     both
                               alone             alone
 ============================= ================= ================= ==============
-``ev_ready``                  low within 3      low within 3      low within 3
+``ev_ready``                  low within 4      low within 4      low within 4
                               ``clk_noc``       ``clk_noc``       ``clk_noc``
                               cycles of the     cycles of the     cycles of the
                               pin               pin               first pin
-spike word offered at the     stays offered     withdrawn         withdrawn
-port                          until taken
-``done``                      low within 3      not forced low    low
+spike word offered at the     stays offered     withdrawn in the  withdrawn as
+port                          until taken       cycle in which    for
+                                                ``ev_ready``      ``rst_noc_n``
+                                                falls             alone
+``done``                      low within 4      not forced low    low
                               core cycles of
                               the pin
 packets taken but not yet     lost              lost              lost
@@ -298,7 +300,9 @@ been applied, and is sent again.
 
 The packets lost to a NoC reset are the last ones taken before it, so the
 packets that the engine acts on are always a prefix of the stream taken before
-the reset, with none repeated. The spike words lost to a NoC reset are likewise
+the reset, with none repeated. The event FIFO holds eight packets and the
+spike crossing FIFO eight words, so a NoC reset loses at most the last eight
+packets taken, and at most eight spike words besides the offered one. The spike words lost to a NoC reset are likewise
 one contiguous run of the merged stream. A flushed spike word never holds
 ``done`` low.
 
@@ -317,7 +321,11 @@ The first access after each reset is handled like any other:
 - An event taken in the first cycle after a NoC reset alone is stamped with the
   current ``now`` by the mark rule and summed exactly once.
 - Configuration after a core reset waits until ``done`` is high, as at any
-  other time, and a tick is taken only once ``done`` is high.
+  other time, except for a packet kept offered through the reset (next item).
+  A tick is taken only once ``done`` is high.
+- A packet that the sender keeps offered through a reset is taken in the
+  first cycle that ``ev_ready`` is high. Configuration taken so after a core
+  reset is applied before the first step.
 - The first spike word after a core reset belongs to step 1.
 
 Throughput and latency
@@ -326,7 +334,12 @@ Throughput and latency
 =============================================== ==================================
 figure                                          value
 =============================================== ==================================
-packets at the event port                       at most one per ``clk_noc`` cycle
+packets at the event port                       one per ``clk_noc`` cycle,
+                                                sustained while no partition
+                                                receives more than one command
+                                                every two core cycles (a
+                                                broadcast counts for every
+                                                partition)
 events into one partition, sustained            one per two core cycles
 event from the port to its slot write, no       14 core cycles
 contention
@@ -337,7 +350,8 @@ spike words at the spike port                   at most one per ``clk_noc`` cycl
 
 The tick to ``done`` figures hold when ``spk_ready`` is high and the spikes of
 a step stay under 10% of the engine's 2,048 neurons (204 words), spread over
-the sweep. More spikes or backpressure lengthen the step.
+the sweep, and no packet is taken at the port in the 14 core cycles before the
+tick edge. More spikes or backpressure lengthen the step.
 
 The 14-cycle path from the port to the slot write is not visible at the ports.
 Each unit on it (event FIFO, decoder, spine, partition command queue and slot
@@ -362,6 +376,8 @@ These rules hold at the scan ports:
   rule.
 - ``scan_in`` and ``scan_out`` change after a falling edge of their chain's
   clock and are sampled at the rising edge.
+- After a shift both resets are applied before functional operation. The
+  state and table memories keep their contents.
 
 The top testbench asserts the first rule in every run, and the scan shift
 testbench asserts the second at every clock edge while it shifts the chains of

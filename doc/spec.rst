@@ -161,7 +161,8 @@ An event with delay 0, a configuration packet with target 11 and an engine
 packet with target 10 or 11 are dropped without effect. Release 1.2 has no
 spike enable and drops an engine packet with target 01 as well. A constant
 write carries the register index in ``address[3:0]`` and the value in
-``data[15:0]``. Indexes 12 to 15 are dropped by the partition.
+``data[15:0]``, and ignores its lane, ``address[7:4]`` and ``data[31:16]``.
+Indexes 12 to 15 are dropped by the partition.
 
 Table and state words are loaded 32 bits at a time. Lanes 0, 1 and 2 go into a
 96-bit staging register of the partition, and lane 3 commits the whole word
@@ -605,7 +606,7 @@ opens again only once its own logic is out of reset and it has seen, through a
 synchronizer, that the other domain's side is out of reset too.
 
 A reset of one domain alone also flushes both crossing FIFOs. ``ev_ready``
-falls within three NoC cycles of either reset pin and stays low until both
+falls within four NoC cycles of either reset pin and stays low until both
 sides are out of reset. The spike port closes in the same cycle as the event
 port. A spike word already offered at the port stays offered across a core
 reset alone until it is taken, because the NoC-side output register is reset
@@ -688,7 +689,8 @@ one packet per 1.25 ns.
 
 The tick-to-done budget holds while the spikes of a step stay under 10% of
 the engine's 2,048 neurons and are spread over the sweep, with ``spk_ready``
-high. The spike port drains one word per NoC cycle, 0.8 words per core cycle
+high and no packet taken at the port in the 14 core cycles before the tick
+edge. The spike port drains one word per NoC cycle, 0.8 words per core cycle
 for the whole engine, and each partition's 32-entry spike FIFO holds the
 spikes of the neurons in flight. More spikes, or spikes bunched on the same
 neurons in every partition, lengthen the step but change no result.

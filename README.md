@@ -8,7 +8,9 @@ sixteen delay slots of synaptic input in 144 SRAM macros in all. A top level
 takes a 64-bit packet stream from the network on chip, carries events and
 configuration to the partitions along a central spine, and merges their
 spikes into a 32-bit stream back to the network. It is built on ASAP7 at
-1.0 GHz with the project's own Yosys and OpenROAD flow.
+1.0 GHz with the project's own Yosys and OpenROAD flow. The engine is not
+signed off, because the partition's RC correlation misses its requirement
+(see Targets and results).
 
 <img src="doc/generated/pawnee_npe_layout.png" width="640" alt="pawnee_npe route 6: the eight partitions, the spine's cell area with its spare cells, and its track use">
 
