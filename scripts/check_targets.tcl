@@ -251,8 +251,14 @@ if {$level eq "npe_partition"} {
   foreach inst $partitions {
     dict lappend rows [[$inst getBBox] yMin] $inst
   }
+  if {[dict size $rows] != 2} {
+    fail "partitions: stand in [dict size $rows] rows, expected 2"
+  }
   dict for {y in_row} $rows {
     set in_row [lsort -command by_x $in_row]
+    if {[llength $in_row] != 4} {
+      fail "partitions: the row at y [um $y] holds [llength $in_row], expected 4"
+    }
     for {set i 1} {$i < [llength $in_row]} {incr i} {
       set left [[lindex $in_row [expr {$i - 1}]] getBBox]
       set right [[lindex $in_row $i] getBBox]

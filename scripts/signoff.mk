@@ -9,7 +9,7 @@ SIGNOFF_TECH := $(or $(TECH_SETUP),build/tech/tech.tcl)
 SIGNOFF_JOBS ?= 8
 SE := pawnee_npe_spike_enable
 SIGNOFF_STEPS := build-npe_partition correlation margins build-pawnee_npe run-npe_partition run-pawnee_npe \
-  scan-npe_partition scan-pawnee_npe targets-npe_partition targets-pawnee_npe xcheck vt-npe_partition vt-pawnee_npe utilization \
+  scan-npe_partition scan-pawnee_npe targets-npe_partition targets-pawnee_npe targets-refusal xcheck vt-npe_partition vt-pawnee_npe utilization \
   flat-timing ir-total clock-tree \
   build-$(SE) eco-spares-refusal run-$(SE) paths-$(SE) scan-$(SE) targets-$(SE) xshift-$(SE) xcheck-$(SE) vt-$(SE) flat-timing-$(SE) ir-total-$(SE) clock-tree-$(SE)
 
@@ -98,6 +98,24 @@ signoff-targets-npe_partition signoff-targets-pawnee_npe: signoff-targets-%:
 
 signoff-targets-$(SE):
 	TECH_SETUP=$(SIGNOFF_TECH) LEVEL=pawnee_npe INPUT=build/$(SE)/6_final.odb openroad -exit -no_splash scripts/check_targets.tcl
+
+# The target check must refuse a copy of the final top with one stream pin
+# on the south edge.
+TARGETS_REFUSAL_DIR := build/checks/targets_refusal
+TARGETS_REFUSAL_PORT := spk_data[0]
+.PHONY: targets-refusal
+signoff-targets-refusal: targets-refusal
+
+targets-refusal:
+	@mkdir -p $(TARGETS_REFUSAL_DIR)
+	INPUT=build/pawnee_npe/6_final.odb OUTPUT=$(TARGETS_REFUSAL_DIR)/pawnee_npe.odb PORT='$(TARGETS_REFUSAL_PORT)' \
+	  openroad -exit -no_splash scripts/targets_refusal.tcl
+	@if TECH_SETUP=$(SIGNOFF_TECH) LEVEL=pawnee_npe INPUT=$(TARGETS_REFUSAL_DIR)/pawnee_npe.odb \
+	  openroad -exit -no_splash scripts/check_targets.tcl > $(TARGETS_REFUSAL_DIR)/check.log 2>&1; then \
+	  echo "targets-refusal: FAIL, the check passed a top with $(TARGETS_REFUSAL_PORT) on the south edge"; exit 1; fi
+	@grep -F 'pins: $(TARGETS_REFUSAL_PORT) is on the south side, expected north' $(TARGETS_REFUSAL_DIR)/check.log \
+	  || { echo "targets-refusal: FAIL, the check failed without naming $(TARGETS_REFUSAL_PORT)"; cat $(TARGETS_REFUSAL_DIR)/check.log; exit 1; }
+	@echo "targets-refusal: PASS, the check refuses $(TARGETS_REFUSAL_PORT) on the south edge"
 
 signoff-xcheck:
 	bash scripts/xcheck.sh
