@@ -53,6 +53,8 @@ rev B trial 7                13747ed* ECO, final    +84.3    0.0      +41.5   0 
 rev B trial 8                13747ed* ECO, final    +7.5     0.0      n/a     0        0     n/a
 rev B trial 9                2c2e0e6  ECO, sign-off +68.8    0.0      +39.1   0        0     2,069.7
 rev B, run 6                 26e5132  ECO, sign-off +68.8    0.0      +39.1   0        0     2,069.7
+npe_partition, run 7         82841bd  GDS, sign-off +10.8    0.0      +12.1   0        0     3,329.9
+pawnee_npe, run 7            82841bd  GDS, final    +97.4    0.0      +12.8   0        n/a   2,069.7
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -179,22 +181,31 @@ Notes on the rows:
   built again equal to release 1.2 and signed off, and the patched top equal
   byte for byte to trial 9. Its change steps were run again at 26e5132,
   which adds rev B's synthesis to the stage, and gave SIGNOFF PASS with every
-  own check passing ("Release 1.3 sign-off run").
+  own check passing ("Release 1.3 sign-off runs").
+- The rows marked run 7 are release run 7 from a clean clone of 82841bd.
+  Both final DEFs equal release 1.2's, so the figures are release run 5's;
+  the partition's are from its ``signoff run --release`` (29 checks). The
+  top's sign-off did not run in it, so its row gives the final stage's own
+  figures, setup at SS and hold at FF ("Release 1.3 sign-off runs").
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates ("pawnee_npe placement 1: the scan enable across two levels",
   "pawnee_npe placement 2: logic in the spine").
 
-The floorplan and scan targets were checked on the placed databases of
-npe_partition place 3 and pawnee_npe place 2 with ``make check-targets``, which
-met all of them. On a copy of the partition with one slot macro turned R180,
-``spk_ready`` moved to the south edge and one scan input cut, the same script
-reported all three faults and exited 1.
+The floorplan, pin and scan targets were met on the final databases of
+release run 7: the partition, release 1.2's top and the patched top
+(scripts/check_targets.tcl, the target steps of ``make signoff``). On a copy
+of that final top with ``spk_data[0]`` moved to the south edge the script
+reported that pin alone and exited 1, and on a copy of the placed partition
+with one slot macro turned R180, ``spk_ready`` moved to the south edge and
+one scan input cut it reported all three faults.
 
 RTL freeze
 ----------
 
-The RTL is frozen at d60472b, the last commit that changed ``rtl/``. The
+The RTL is frozen at d60472b, the last commit that changed the logic of
+``rtl/``. b5ad898 corrected a comment in ``rtl/npe_step_ctrl.sv`` on the same
+lines, and the netlists of both levels and of rev B are unchanged by it. The
 partition's sign-off run and the top's routed runs of this table after it
 were made on that RTL, and none of their reports asked for an RTL change.
 From here an RTL change needs a reason from a report, a review or a failing

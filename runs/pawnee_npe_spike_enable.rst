@@ -12,7 +12,7 @@ writes the final database and GDS. The partition is not touched.
 These trials ran in a scratch build on a copy of release run 5's final
 databases (both DEFs equal to release 1.2's digests), with make told not to
 remake the base. Release run 6 then built trial 9's patch from a clean clone
-(run record "Release 1.3 sign-off run").
+(run record "Release 1.3 sign-off runs").
 
 Where the change went
 ---------------------
@@ -258,7 +258,7 @@ The project's own checks on trial 6 all passed:
 Not run or not met
 ------------------
 
-- Release run 6 (run record "Release 1.3 sign-off run") built the change
+- Release run 6 (run record "Release 1.3 sign-off runs") built the change
   from a clean clone equal byte for byte to trial 9, but without rev B's
   synthesis, which the stage now makes first; the change's steps passed
   when run again at that fix in the same build folder. No single clean-clone
@@ -271,7 +271,7 @@ Not run or not met
   top's captures and the partition pins behind the bits, not the
   partitions' own registers.
 - The project's own checks ran on trial 9's databases in release run 6
-  (run record "Release 1.3 sign-off run"), not in the scratch folder.
+  (run record "Release 1.3 sign-off runs"), not in the scratch folder.
 - The trials ran with make told not to remake release run 5's databases,
   and the second route tries of trials 2, 3 and 5 were started by hand with
   the script that the stage now runs.

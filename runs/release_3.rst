@@ -1,11 +1,11 @@
-Release 1.3 sign-off run
-========================
+Release 1.3 sign-off runs
+=========================
 
 Release 1.3 is release 1.2's base with the partition spike enable made in
-metal on its spare cells (rev B; specification, "Spike enable"). It rests on
-release run 6: ``make signoff THREADS=12 SIGNOFF_JOBS=8`` in a fresh clone of
-5ae669d under /var/cache, with an empty build folder and an empty HOME. The
-command builds both levels of release 1.2 to GDS, measures the partition's
+metal on its spare cells (rev B; specification, "Spike enable"). Its
+sign-off runs are release runs 6 and 7, each ``make signoff THREADS=12
+SIGNOFF_JOBS=8`` in a fresh clone under /var/cache, with an empty build
+folder and an empty HOME. The command builds both levels of release 1.2 to GDS, measures the partition's
 RC correlation and stage margins, runs the sign-off command on each level
 and the project's own checks, and then builds the change on the rebuilt top,
 runs its sign-off and the project's own checks on the patched top.
@@ -135,3 +135,78 @@ Not done
 - The top's own build took 7,428 s against 5,740 in release run 5, with the
   partition's release run beside it, so the wall time of a whole run with
   the change is not measured alone.
+
+Release run 7
+-------------
+
+Release run 7 ran in a fresh clone of 82841bd. That commit adds the
+floorplan, pin and scan targets to ``make signoff``: the steps
+``targets-npe_partition``, ``targets-pawnee_npe`` and
+``targets-pawnee_npe_spike_enable`` run scripts/check_targets.tcl on each
+level's final database and fail when it is absent, and ``targets-refusal``
+passes only if the script fails on a copy of the final top with
+``spk_data[0]`` moved to the south edge. It also corrects the comment above
+``done`` in rtl/npe_step_ctrl.sv to the four-cycle bound, on the same lines.
+
+The run had a host with 15 cores at 2.0 GHz, on which each stage ran 2 to 3
+times longer than in release runs 5 and 6. The partition took 3,894 s
+(detailed route 2,646 s, against 912 s in run 5) and the top 13,925 s
+(detailed route 11,591 s, against 4,698 s). The run was stopped at about
+20,300 s, during the top's sign-off run, so that its results could be
+written down; the steps from there on did not run::
+
+    build-npe_partition  pass    3894 s  build npe_partition: PASS, build/npe_partition/6_final.gds
+    correlation          open      70 s  correlation: FAIL, 50.8% of the endpoints within 15 ps
+    margins              pass       2 s  margins: PASS, each setup and hold margin met at its checkpoint and above the 90th percentile of the loss after it
+    build-pawnee_npe     pass   13925 s  build pawnee_npe: PASS, build/pawnee_npe/6_final.gds
+    run-npe_partition    pass    1165 s  SIGNOFF PASS npe_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Both final DEFs equal release 1.2's digests (``sha256sum -c
+eco/spike_enable/base.sha256``). The top's synthesized netlist is identical
+to that of a scratch synthesis at 94680bd, the commit before the comment
+change, and so is rev B's, so the comment changed no netlist.
+
+From a checkout of 82841bd with its build folder linked to run 7's, the
+patched top was built with ``make final-pawnee_npe_spike_enable THREADS=12``
+beside the run (1,641 s: base check passed, rev B synthesized, patch 27 s,
+held route 1,230 s in one try with 0 violations, final 336 s). Its final
+stage reads setup +68.8 ps at SS and hold +14.6 ps at FF, as trial 9 and
+release run 6 did. The target steps then ran on the three final databases,
+with their outputs outside the run's check folder::
+
+    check_targets npe_partition: PASS, 6 groups met on build/npe_partition/6_final.odb
+    check_targets pawnee_npe: PASS, 5 groups met on build/pawnee_npe/6_final.odb
+    targets-refusal: PASS, the check refuses spk_data[0] on the south edge
+    check_targets pawnee_npe: PASS, 5 groups met on build/pawnee_npe_spike_enable/6_final.odb
+
+The partition's groups are the routing layers, pin sides, macro orientation
+and keep-outs, the slot macros' facing pairs, utilization (56.3% without
+fill) and the four chains (811 to 812 flops). The top's are the layers, pin
+sides, the eight partitions in two rows of four with channels of 10 um at
+most and the north row mirrored, the 2:1 outline, and the six chains (four
+through the eight partitions, 2,293 and 461 top flops), the same on
+release 1.2's top and the patched top. No target was missed, so the
+floorplan and pin scripts are unchanged. On the refusal copy
+the script reported exactly one problem::
+
+    FAIL pins: spk_data[0] is on the south side, expected north
+    check_targets pawnee_npe: FAIL, 1 problems in 5 groups of .../targets_refusal/pawnee_npe.odb
+
+``signoff run signoff/npe_partition.toml --release`` ran from the same
+checkout at 3 jobs beside the top's flow and took 3,075 s. It compared the
+lock (2 of 2 items) and passed the record check (19 of 19), with release
+1.2's figures (setup +10.8 ps, hold +12.1 ps, 31.5 mW)::
+
+    SIGNOFF PASS npe_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not done in run 7
+~~~~~~~~~~~~~~~~~
+
+- The sign-off command on the top and on the patched top, the project's own
+  checks on the final netlists, ``signoff run --release`` of the two tops and
+  ``make handoff`` did not run at 82841bd. The patched top was built outside
+  the run, in its build folder, so the run's own build step for it did not
+  run either.
+- No ``make signoff`` at one commit has reached its end with the target
+  steps in it. On this host, the whole run from an empty build folder takes
+  longer than 10 h by the stage times above.

@@ -61,7 +61,9 @@ Release 1.2 changes these since release 1.1:
 Release 1.1, at f09ade5, rests on release run 3 (run record "Release sign-off runs"), a
 clean `make signoff` that gave SIGNOFF PASS on both levels.
 
-RTL freeze is declared at d60472b: the RTL has not changed since.
+RTL freeze is declared at d60472b: the RTL's logic has not changed since.
+b5ad898 corrected one comment in `rtl/npe_step_ctrl.sv`, and both levels and
+rev B synthesize to the same netlists as before it (release run 7).
 
 Release 1.3 (not declared)
 --------------------------
@@ -74,24 +76,23 @@ only M1 via enclosures, V1 to V4 and M2 to M5 change, and V5 and M6 to M9
 with their vias are release 1.2's.
 
 It is not declared, since no single `make signoff` from a clean clone has
-yet passed on all three configurations. Release run 6 (run record "Release
-1.3 sign-off run"), from a fresh clone of 5ae669d with no build folder and
-an empty HOME at 12 threads, built both levels again equal to release 1.2
-byte for byte and gave SIGNOFF PASS on each, with every check of the
-project's own passing on the base. It then built the patched top without
-synthesizing rev B, so the change's sign-off found neither rev B's sources
-nor its equivalence reference and failed; the run was stopped there. At
-26e5132, which makes the synthesis part of the stage, the change's steps of
-`make signoff` ran again in the same build folder: the patched top (equal
-byte for byte to the first) gave SIGNOFF PASS with 30 checks, among them the
-frozen check (no cell added, removed, moved or resized, 147 nets rerouted
-against 150), equivalence with rev B's synthesis, the bench on the patched
-netlist, DRC and LVS, and the project's own checks on the patched top
-passed (listed in the run record). `signoff run --release` gave SIGNOFF
-PASS on the partition and on release 1.2's top (at 5ae669d) and on the
-patched top (at 26e5132), with the lock compared. `make handoff` built the
-patched top's views. What is missing is one clean-clone run at
-one commit through all three.
+yet passed on all three configurations at one commit (run record "Release
+1.3 sign-off runs"). Release run 6, from a fresh clone of 5ae669d, built
+both levels again equal to release 1.2 byte for byte and gave SIGNOFF PASS
+on each, with every check of the project's own passing. At 26e5132, which
+makes rev B's synthesis part of the stage, the change's steps ran in the
+same build folder: the patched top gave SIGNOFF PASS with 30 checks, among
+them the frozen check (no cell added, removed, moved or resized, 147 nets
+rerouted against 150), equivalence with rev B's synthesis, the bench on the
+patched netlist, DRC and LVS, and its own checks passed. `signoff run
+--release` passed on all three, with the lock compared.
+
+Release run 7, from a fresh clone of 82841bd, which holds every level's
+final database to the floorplan, pin and scan targets, built both levels
+again equal to release 1.2. The target steps passed on the partition,
+release 1.2's top and the patched top, and the partition gave SIGNOFF PASS,
+also with `--release`. The run's sign-off steps on the top and the patched
+top did not run: on its host the top's build alone took 3 h 52 min.
 
 How the change is made: the RTL and bench changes are patches in
 `eco/spike_enable`, which make applies to a copy, so the release's own files
@@ -130,6 +131,7 @@ another.
 | spare cells | a small change in metal only, on either level | partition 288 in 12 clusters, top 240 in 10, every one free | scripts/spare_table.tcl |
 | stage margins | met at each checkpoint, above the loss after it | setup: placement 30 ps (+44.8), tree 30 ps (+37.2), global route 25 ps (+35.7); hold: tree and global route 20 ps (+20.0, +20.0) | make margins-npe_partition |
 | RC correlation | 15 ps for 90% of 1,000 endpoints | 50.8% (508 of 1,000); open | make correlate-npe_partition |
+| floorplan and pins | 2:1 outline, partitions in two rows of four along the spine, channels at most 10 um, event and spike ports north, tick and done west, macros R0 or MY, layers M1-M6 and M1-M7 | met on the final databases of the partition, release 1.2's top and the patched top (release run 7) | scripts/check_targets.tcl |
 | outline | 56% utilization | partition 152.604 x 140.4 um (21,425.6 um2), die 651.132 x 325.62 um (212,021.6 um2) | sign-off goals |
 
 The SRAM macros have a single typical timing view, derated by 10%, so every
@@ -218,8 +220,8 @@ level. `make model` also needs the Debian package rumur.
 | `make final-npe_partition`, `make final-pawnee_npe` | a level to its routed database and GDS |
 | `make correlate-npe_partition`, `make margins-npe_partition` | the RC correlation and stage margins of the routed partition |
 | `make correlate-short-npe_partition` | the RC correlation against the global-route estimate with the nets under 5 um from their Steiner tree, flow unchanged |
-| `make check-targets` | floorplan and scan targets of the placed levels |
-| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each and the project's own checks, then rev B's change on the rebuilt top with its sign-off and own checks; 2 h 58 min for the base (release run 5), about 5 h with the change and a release run beside it (release run 6), from an empty build folder at 12 threads |
+| `make check-targets` | floorplan, pin and scan targets of the placed partition, as CI builds it |
+| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each and the project's own checks, among them the floorplan, pin and scan targets on each final database, then rev B's change on the rebuilt top with its sign-off and own checks; 2 h 58 min for the base (release run 5) and about 5 h with the change (release run 6) from an empty build folder at 12 threads, and 2 to 3 times as long on a host at 2.0 GHz (release run 7) |
 | `make handoff` | the hand-off views of the partition and of the patched top (release 1.3) into build/handoff; `HANDOFF_TOP=base` for release 1.2's top |
 | `make doc-pins`, `make doc-pictures` | the pin and spare tables and the layout pictures of the integration notes |
 | `make model` | Murphi model check of the slot pipeline |
