@@ -54,7 +54,8 @@ rev B trial 8                13747ed* ECO, final    +7.5     0.0      n/a     0 
 rev B trial 9                2c2e0e6  ECO, sign-off +68.8    0.0      +39.1   0        0     2,069.7
 rev B, run 6                 26e5132  ECO, sign-off +68.8    0.0      +39.1   0        0     2,069.7
 npe_partition, run 7         82841bd  GDS, sign-off +10.8    0.0      +12.1   0        0     3,329.9
-pawnee_npe, run 7            82841bd  GDS, final    +97.4    0.0      +12.8   0        n/a   2,069.7
+pawnee_npe, run 7            82841bd  GDS, sign-off +100.3   0.0      +12.8   0        0     2,069.7
+rev B, run 7                 82841bd  ECO, sign-off +68.8    0.0      +14.6   0        0     2,069.7
 ============================ ======== ============= ======== ======== ======= ======== ===== ==========
 
 Notes on the rows:
@@ -182,11 +183,13 @@ Notes on the rows:
   byte for byte to trial 9. Its change steps were run again at 26e5132,
   which adds rev B's synthesis to the stage, and gave SIGNOFF PASS with every
   own check passing ("Release 1.3 sign-off runs").
-- The rows marked run 7 are release run 7 from a clean clone of 82841bd.
-  Both final DEFs equal release 1.2's, so the figures are release run 5's;
-  the partition's are from its ``signoff run --release`` (29 checks). The
-  top's sign-off did not run in it, so its row gives the final stage's own
-  figures, setup at SS and hold at FF ("Release 1.3 sign-off runs").
+- The rows marked run 7 are release run 7, ``make signoff`` from a clean
+  clone of 82841bd, stopped once during the top's sign-off and started
+  again in the same folder. Both final DEFs equal release 1.2's, and the
+  partition, the top and the patched top gave SIGNOFF PASS with the same
+  figures as release runs 5 and 6. The row rev B, run 7 gives sign-off's
+  hold at FF, where the trials and rev B, run 6 give hold at SS ("Release
+  1.3 sign-off runs").
 - The top rows give clk_core. clk_noc read +117.3 ps in run 1 and +26.7 ps in
   run 2. Both top runs rest on partition views written from the placed
   partition with ideal clocks, so they are estimates ("pawnee_npe placement 1: the scan enable across two levels",

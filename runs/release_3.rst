@@ -130,8 +130,8 @@ Not done
 
 - No single ``make signoff`` from a clean clone has passed through all three
   configurations at one commit: the base's steps ran at 5ae669d and the
-  change's at 26e5132 in the same build folder. Release 1.3 is therefore not
-  declared.
+  change's at 26e5132 in the same build folder. Release 1.3 was therefore
+  not declared on run 6.
 - The top's own build took 7,428 s against 5,740 in release run 5, with the
   partition's release run beside it, so the wall time of a whole run with
   the change is not measured alone.
@@ -152,8 +152,7 @@ The run had a host with 15 cores at 2.0 GHz, on which each stage ran 2 to 3
 times longer than in release runs 5 and 6. The partition took 3,894 s
 (detailed route 2,646 s, against 912 s in run 5) and the top 13,925 s
 (detailed route 11,591 s, against 4,698 s). The run was stopped at about
-20,300 s, during the top's sign-off run, so that its results could be
-written down; the steps from there on did not run::
+20,300 s, during the top's sign-off. Its first part gave::
 
     build-npe_partition  pass    3894 s  build npe_partition: PASS, build/npe_partition/6_final.gds
     correlation          open      70 s  correlation: FAIL, 50.8% of the endpoints within 15 ps
@@ -166,47 +165,110 @@ eco/spike_enable/base.sha256``). The top's synthesized netlist is identical
 to that of a scratch synthesis at 94680bd, the commit before the comment
 change, and so is rev B's, so the comment changed no netlist.
 
-From a checkout of 82841bd with its build folder linked to run 7's, the
-patched top was built with ``make final-pawnee_npe_spike_enable THREADS=12``
-beside the run (1,641 s: base check passed, rev B synthesized, patch 27 s,
-held route 1,230 s in one try with 0 violations, final 336 s). Its final
-stage reads setup +68.8 ps at SS and hold +14.6 ps at FF, as trial 9 and
-release run 6 did. The target steps then ran on the three final databases,
-with their outputs outside the run's check folder::
+Beside the first part, from a checkout of 82841bd with its build folder
+linked to the run's, the patched top was built with ``make
+final-pawnee_npe_spike_enable THREADS=12`` (1,641 s: base check passed,
+rev B synthesized, patch 27 s, held route 1,230 s in one try with 0
+violations, final 336 s). Its final stage reads setup +68.8 ps at SS and
+hold +14.6 ps at FF, as trial 9 and release run 6 did.
 
-    check_targets npe_partition: PASS, 6 groups met on build/npe_partition/6_final.odb
-    check_targets pawnee_npe: PASS, 5 groups met on build/pawnee_npe/6_final.odb
-    targets-refusal: PASS, the check refuses spk_data[0] on the south edge
-    check_targets pawnee_npe: PASS, 5 groups met on build/pawnee_npe_spike_enable/6_final.odb
+``make signoff THREADS=12 SIGNOFF_JOBS=8`` then ran again in the run's
+folder, with the same empty HOME. Its build steps found every stage's
+content stamp current, the patched top's included, and ran no stage (2 to
+7 s each), so this second part judged the databases of the first. It took
+16,182 s::
 
-The partition's groups are the routing layers, pin sides, macro orientation
-and keep-outs, the slot macros' facing pairs, utilization (56.3% without
-fill) and the four chains (811 to 812 flops). The top's are the layers, pin
-sides, the eight partitions in two rows of four with channels of 10 um at
-most and the north row mirrored, the 2:1 outline, and the six chains (four
-through the eight partitions, 2,293 and 461 top flops), the same on
-release 1.2's top and the patched top. No target was missed, so the
-floorplan and pin scripts are unchanged. On the refusal copy
+    build-npe_partition  pass       2 s  build npe_partition: PASS, build/npe_partition/6_final.gds
+    correlation          open       2 s  correlation: FAIL, 50.8% of the endpoints within 15 ps
+    margins              pass       2 s  margins: PASS, each setup and hold margin met at its checkpoint and above the 90th percentile of the loss after it
+    build-pawnee_npe     pass       6 s  build pawnee_npe: PASS, build/pawnee_npe/6_final.gds
+    run-npe_partition    pass    1257 s  SIGNOFF PASS npe_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    run-pawnee_npe       pass    4637 s  SIGNOFF PASS pawnee_npe: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    scan-npe_partition   pass     146 s  scan_shift npe_partition: PASS, 4 chains, every bit arrived after its chain's length (build/signoff/npe_partition/layout/final.v)
+    scan-pawnee_npe      pass     637 s  scan_shift pawnee_npe: PASS, 6 chains, every bit arrived after its chain's length (build/signoff/pawnee_npe/layout/final.v)
+    targets-npe_partition pass      13 s  check_targets npe_partition: PASS, 6 groups met on build/npe_partition/6_final.odb
+    targets-pawnee_npe   pass       5 s  check_targets pawnee_npe: PASS, 5 groups met on build/pawnee_npe/6_final.odb
+    targets-refusal      pass      10 s  targets-refusal: PASS, the check refuses spk_data[0] on the south edge
+    xcheck               pass     124 s  xcheck: PASS, 2585 samples of 27 control outputs known over 1476 core cycles, step of 537 cycles; 6 register fills gave the same 2853-line port and memory trace
+    vt-npe_partition     pass       3 s  vt_mix npe_partition: PASS, SLVT 12.0% of 26588 cells, limit 32%
+    vt-pawnee_npe        pass       2 s  vt_mix pawnee_npe: PASS, SLVT 1.1% of 13121 cells, limit 32%
+    utilization          pass       1 s  utilization: PASS, 56.3% of the core in 6_final.odb, target 56% (52% to 57%)
+    flat-timing          pass    1211 s  flat_timing: PASS, setup and hold met in 6 sessions
+    ir-total             pass       0 s  ir_total: PASS, worst rail 1.544% of the supply, limit 3%
+    clock-tree           pass     431 s  clock_tree: PASS, every session
+    build-pawnee_npe_spike_enable pass       7 s  build pawnee_npe_spike_enable: PASS, build/pawnee_npe_spike_enable/6_final.gds
+    eco-spares-refusal   pass      29 s  eco-spares-refusal: PASS, the mapping refused the patch and named the spare and its cluster
+    run-pawnee_npe_spike_enable pass    5198 s  SIGNOFF PASS pawnee_npe_spike_enable: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    paths-pawnee_npe_spike_enable pass     126 s  paths: PASS, build/pawnee_npe_spike_enable/reports/paths_{base,patched}_{SS,FF}.txt
+    scan-pawnee_npe_spike_enable pass     772 s  scan_shift pawnee_npe: PASS, 6 chains, every bit arrived after its chain's length (build/signoff/pawnee_npe_spike_enable/layout/final.v)
+    targets-pawnee_npe_spike_enable pass       6 s  check_targets pawnee_npe: PASS, 5 groups met on build/pawnee_npe_spike_enable/6_final.odb
+    xshift-pawnee_npe_spike_enable pass      96 s  xshift: PASS, the 8 enable bits at one from the shift's first core edge, 48 captures behind them known after the capture (build/signoff/pawnee_npe_spike_enable/layout/final.v)
+    xcheck-pawnee_npe_spike_enable pass     123 s  xcheck: PASS, 2585 samples of 27 control outputs known over 1476 core cycles, step of 537 cycles; 6 register fills gave the same 2853-line port and memory trace
+    vt-pawnee_npe_spike_enable pass       2 s  vt_mix pawnee_npe: PASS, SLVT 1.1% of 13121 cells, limit 32%
+    flat-timing-pawnee_npe_spike_enable pass    1191 s  flat_timing: PASS, setup and hold met in 6 sessions
+    ir-total-pawnee_npe_spike_enable pass       1 s  ir_total: PASS, worst rail 1.544% of the supply, limit 3%
+    clock-tree-pawnee_npe_spike_enable pass     142 s  clock_tree: PASS, every session
+    make signoff: OPEN, 1 of 30 steps fail only on items listed in signoff/pending
+
+The top's sign-off read setup +100.3 ps at SS and hold +12.8 ps at FF, 29
+checks with the record met (20 of 20), as release run 5. The patched top's
+read setup +68.8 ps and hold +14.6 ps in 30 checks, among them the frozen
+check, the goals (no cell added, removed, moved or resized, 147 nets
+rerouted against 150) and the record (20 of 20). Flat timing of the
+partition with each top met in all six sessions (func setup +12.9 ps at SS,
+hold +12.1 ps at FF), and the IR sum was 1.544% on VDD.
+
+The partition's target groups are the routing layers, pin sides, macro
+orientation and keep-outs, the slot macros' facing pairs, utilization
+(56.3% without fill) and the four chains (811 to 812 flops). The top's are
+the layers, pin sides, the eight partitions in two rows of four with
+channels of 10 um at most and the north row mirrored, the 2:1 outline, and
+the six chains (four through the eight partitions, 2,293 and 461 top
+flops), the same on release 1.2's top and the patched top. No target was
+missed, so the floorplan and pin scripts are unchanged. On the refusal copy
 the script reported exactly one problem::
 
     FAIL pins: spk_data[0] is on the south side, expected north
-    check_targets pawnee_npe: FAIL, 1 problems in 5 groups of .../targets_refusal/pawnee_npe.odb
+    check_targets pawnee_npe: FAIL, 1 problems in 5 groups of build/checks/targets_refusal/pawnee_npe.odb
 
-``signoff run signoff/npe_partition.toml --release`` ran from the same
-checkout at 3 jobs beside the top's flow and took 3,075 s. It compared the
-lock (2 of 2 items) and passed the record check (19 of 19), with release
-1.2's figures (setup +10.8 ps, hold +12.1 ps, 31.5 mW)::
+``make doc-pins-check`` on the run's databases found the committed pin and
+spare tables of all three equal to those that the databases give.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml --release`` ran from a checkout of
+82841bd beside the project's lock, on run 7's build folder, alongside the
+run's steps. The partition's took 3,075 s at 3 jobs, the top's 9,023 s at 4
+jobs and the patched top's 5,881 s at 7 jobs. Each compared the lock (2 of
+2 items on each level, 1 of 1 on the patched top) and passed the record
+check (19 of 19, 20 of 20 and 20 of 20)::
 
     SIGNOFF PASS npe_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pawnee_npe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pawnee_npe_spike_enable: 31 passed; not applicable: antenna, rebuilt, faults
 
-Not done in run 7
-~~~~~~~~~~~~~~~~~
+``make handoff -j2`` at 82841bd, in the run's folder with the same empty
+HOME, took 577 s beside the run's last own checks. It ran no flow stage and
+wrote the patched top's views. Every Liberty and LEF view read back, and
+each of the twelve standalone SDC files gave the slacks of its mode's
+constraints (144 rows on the partition, 236 on the top).
 
-- The sign-off command on the top and on the patched top, the project's own
-  checks on the final netlists, ``signoff run --release`` of the two tops and
-  ``make handoff`` did not run at 82841bd. The patched top was built outside
-  the run, in its build folder, so the run's own build step for it did not
-  run either.
-- No ``make signoff`` at one commit has reached its end with the target
-  steps in it. On this host, the whole run from an empty build folder takes
-  longer than 10 h by the stage times above.
+Notes on run 7
+~~~~~~~~~~~~~~
+
+- The run was stopped once and started again, and the patched top was
+  built outside ``make signoff``, in the run's folder and at the same
+  commit. The second part's build step for it found that build current.
+  The wall time of one unbroken run on this host is not measured, and the
+  parts add to about 10 h.
+- The clone has no lock beside it, so the sign-off runs inside ``make
+  signoff`` compared none (lock not applicable). The release runs compared
+  it.
+- The mutant check passed on release 1.2's top at 28 of 30, with survivors
+  15 and 31 of the default draw, which run record "Bench coverage and
+  mutants" lists. On the patched top it passed at 28 of 30 with survivors
+  15 and 18, where the change's bench record lists 29 of 30 with 15 alone.
+  Survivor 18 holds bit 62 of the event FIFO's head word (the packet type's
+  low bit) at 0 in the OR of rtl/npe_event_fifo.sv line 88. It was not
+  analysed in this run and has no test yet.

@@ -14,6 +14,46 @@ signed off, because the partition's RC correlation misses its requirement
 
 <img src="doc/generated/pawnee_npe_layout.png" width="640" alt="pawnee_npe route 6: the eight partitions, the spine's cell area with its spare cells, and its track use">
 
+Release 1.3
+-----------
+
+Release 1.3 is declared at 82841bd. It is release 1.2's base with rev B's
+partition spike enable (an engine packet with target 01 loads it; a
+partition whose bit is 0 keeps running and its spikes are dropped) made in
+metal on the top's spare cells. The partition and every cell of the top stay
+release 1.2's. Only M1 via enclosures, V1 to V4 and M2 to M5 change, and V5
+and M6 to M9 with their vias are release 1.2's.
+
+Its `make signoff` run (release run 7, run record "Release 1.3 sign-off
+runs") started from a fresh clone of 82841bd with no build folder and an
+empty HOME at 12 threads, on a host at 2.0 GHz. It built both levels again
+equal to release 1.2 byte for byte and was stopped during the top's
+sign-off. The patched top was then built in the run's folder from a
+checkout of the same commit, and `make signoff` was started again there.
+Its build steps found every stage current, and it ended with `make
+signoff: OPEN, 1 of 30 steps fail only on items listed in signoff/pending`.
+The open step is the partition's RC correlation, as in release 1.2. The
+partition, release 1.2's top and the patched top gave SIGNOFF PASS, the
+patched top with 30 checks, among them the frozen check (no cell added,
+removed, moved or resized), equivalence with rev B's synthesis, DRC and
+LVS. Every check of the project's own passed on every level, the
+floorplan, pin and scan targets included. `signoff run --release` gives
+SIGNOFF PASS on all three with the lock compared, and `make handoff`
+builds the views.
+
+How the change is made: the RTL and bench changes are patches in
+`eco/spike_enable`, which make applies to a copy, so the release's own files
+still build the base. The ECO stage checks the rebuilt base against release
+1.2's DEF digests on both levels, synthesizes rev B as the equivalence
+reference, maps the patch, written against release 1.2's nets, onto the
+nearest free spares (80 of 240), routes only the changed nets on M2 to M5
+with every other wire held, and writes the patched top. It has its own
+sign-off configuration (`signoff/pawnee_npe_spike_enable.toml`) with a frozen
+table and goals of no cell added, removed, moved or resized, and at most 150
+nets rerouted (run record "pawnee_npe rev B: the spike enable in metal").
+`make handoff` builds the views of the patched top by default, and
+`HANDOFF_TOP=base` those of release 1.2.
+
 Release 1.2
 -----------
 
@@ -65,58 +105,16 @@ RTL freeze is declared at d60472b: the RTL's logic has not changed since.
 b5ad898 corrected one comment in `rtl/npe_step_ctrl.sv`, and both levels and
 rev B synthesize to the same netlists as before it (release run 7).
 
-Release 1.3 (not declared)
---------------------------
-
-Release 1.3 is to be release 1.2's base with rev B's partition spike
-enable (an engine packet with target 01 loads it; a partition whose bit is
-0 keeps running and its spikes are dropped) made in metal on the top's
-spare cells. The partition and every cell of the top stay release 1.2's;
-only M1 via enclosures, V1 to V4 and M2 to M5 change, and V5 and M6 to M9
-with their vias are release 1.2's.
-
-It is not declared, since no single `make signoff` from a clean clone has
-yet passed on all three configurations at one commit (run record "Release
-1.3 sign-off runs"). Release run 6, from a fresh clone of 5ae669d, built
-both levels again equal to release 1.2 byte for byte and gave SIGNOFF PASS
-on each, with every check of the project's own passing. At 26e5132, which
-makes rev B's synthesis part of the stage, the change's steps ran in the
-same build folder: the patched top gave SIGNOFF PASS with 30 checks, among
-them the frozen check (no cell added, removed, moved or resized, 147 nets
-rerouted against 150), equivalence with rev B's synthesis, the bench on the
-patched netlist, DRC and LVS, and its own checks passed. `signoff run
---release` passed on all three, with the lock compared.
-
-Release run 7, from a fresh clone of 82841bd, which holds every level's
-final database to the floorplan, pin and scan targets, built both levels
-again equal to release 1.2. The target steps passed on the partition,
-release 1.2's top and the patched top, and the partition gave SIGNOFF PASS,
-also with `--release`. The run's sign-off steps on the top and the patched
-top did not run: on its host the top's build alone took 3 h 52 min.
-
-How the change is made: the RTL and bench changes are patches in
-`eco/spike_enable`, which make applies to a copy, so the release's own files
-still build the base. The ECO stage checks the rebuilt base against release
-1.2's DEF digests on both levels, synthesizes rev B as the equivalence
-reference, maps the patch, written against release 1.2's nets, onto the
-nearest free spares (80 of 240), routes only the changed nets on M2 to M5
-with every other wire held, and writes the patched top. It has its own
-sign-off configuration (`signoff/pawnee_npe_spike_enable.toml`) with a frozen
-table and goals of no cell added, removed, moved or resized, and at most 150
-nets rerouted (run record "pawnee_npe rev B: the spike enable in metal").
-`make handoff` builds the views of the patched top by default, and
-`HANDOFF_TOP=base` those of release 1.2.
-
 Targets and results
 -------------------
 
-All figures are from release run 5 (npe_partition route 7, pawnee_npe route
-6, equal byte for byte to release run 4's) unless the run column names
-another.
+All figures are from release run 7 (npe_partition route 7 and pawnee_npe
+route 6, equal byte for byte to those of release runs 4 and 5, and the
+patched top of rev B) unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.0 GHz | partition: setup +10.8 ps at SS, hold +12.1 ps at FF; top: setup +100.3 ps at SS, hold +12.8 ps at FF; flat across both levels: setup +12.9 ps at SS, hold +12.1 ps at FF, six corner and mode sessions pass | sign-off command, scripts/flat_timing.tcl |
+| core clock, SS 0.63 V 100 C | 1.0 GHz | partition: setup +10.8 ps at SS, hold +12.1 ps at FF; top: setup +100.3 ps at SS, hold +12.8 ps at FF; patched top: setup +68.8 ps at SS, hold +14.6 ps at FF; flat across both levels, with either top: setup +12.9 ps at SS, hold +12.1 ps at FF, six corner and mode sessions pass | sign-off command, scripts/flat_timing.tcl |
 | NoC clock | 800 MHz | met in the top's sign-off timing | sign-off command |
 | tick to done | 550 core cycles | 548 | bench workload |
 | one partition's event rate | 2.01 core cycles an event | 1.987 | bench workload |
@@ -161,6 +159,9 @@ Known weaknesses
   bar. Two more seeds on each level reached 30 and 29 of 30 on the partition
   and 28 of 30 twice on the top with four new tests; the survivors left
   change no port, or only the timing of `ev_ready` (run record "Bench coverage and mutants").
+  On the patched top, release run 7's default draw caught 28 of 30. Its
+  survivor 18, bit 62 of the event FIFO's head word held at 0 in
+  `rtl/npe_event_fifo.sv`, has not been analysed and has no test yet.
 - The ECO stage has been shown on a scratch copy of the top only, with the
   partition outputs held to 11.2 fF in place of 15. There (ECO 4) it
   buffered the 6 outputs that sign-off's extraction showed over, rerouted
@@ -221,7 +222,7 @@ level. `make model` also needs the Debian package rumur.
 | `make correlate-npe_partition`, `make margins-npe_partition` | the RC correlation and stage margins of the routed partition |
 | `make correlate-short-npe_partition` | the RC correlation against the global-route estimate with the nets under 5 um from their Steiner tree, flow unchanged |
 | `make check-targets` | floorplan, pin and scan targets of the placed partition, as CI builds it |
-| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each and the project's own checks, among them the floorplan, pin and scan targets on each final database, then rev B's change on the rebuilt top with its sign-off and own checks; 2 h 58 min for the base (release run 5) and about 5 h with the change (release run 6) from an empty build folder at 12 threads, and 2 to 3 times as long on a host at 2.0 GHz (release run 7) |
+| `make signoff` | both levels to GDS, the correlation and margins, the sign-off command on each and the project's own checks, among them the floorplan, pin and scan targets on each final database, then rev B's change on the rebuilt top with its sign-off and own checks; 2 h 58 min for the base (release run 5) and about 5 h with the change (release run 6) from an empty build folder at 12 threads, and about 10 h on a host at 2.0 GHz (release run 7) |
 | `make handoff` | the hand-off views of the partition and of the patched top (release 1.3) into build/handoff; `HANDOFF_TOP=base` for release 1.2's top |
 | `make doc-pins`, `make doc-pictures` | the pin and spare tables and the layout pictures of the integration notes |
 | `make model` | Murphi model check of the slot pipeline |
