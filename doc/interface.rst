@@ -376,8 +376,8 @@ These rules hold at the scan ports:
   rule.
 - ``scan_in`` and ``scan_out`` change after a falling edge of their chain's
   clock and are sampled at the rising edge.
-- After a shift both resets are applied before functional operation. The
-  state and table memories keep their contents.
+- After a shift both resets are applied before functional operation. Every
+  table row, state row and constant is then loaded again, as after power-up.
 
 The top testbench asserts the first rule in every run, and the scan shift
 testbench asserts the second at every clock edge while it shifts the chains of
